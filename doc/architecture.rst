@@ -1,0 +1,868 @@
+=========================
+Boatbill-FTU Architecture
+=========================
+
+1 Design
+========
+
+Boatbill-FTU is the flow-telemetry unit for one 800G port of the monitoring
+ASIC, which holds eight of them. It reads packet descriptors from the parser,
+keeps packet and byte counts for each flow in sixteen SRAMs, and exports a flow
+record when a bucket is taken by a colliding flow, found idle by the aging
+scanner, flushed by software or about to overflow. Sampled descriptors leave on
+the same export bus.
+
+The block is one flat level, ``ftu``, in ASAP7. It holds about 83,000
+synthesized cells and sixteen ``fakeram_256x128`` macros, and it is closed in
+three modes (fast, slow and shift) at the SS and FF corners on one routed
+database. One level is used because the clock targets are measured from the PLL
+pins to every register through one tree, and because the sign-off command fits
+about 110,000 synthesized cells in one ASAP7 level. There are no hardened
+partitions.
+
+The block accepts one descriptor per core cycle, for uniformly hashed flows and
+for one hot flow. In fast mode that is 1.35 G descriptors/s, above the
+1.19 G frames/s that 800G carries at 64-byte frames with preamble and gap. The
+ports, formats and register behaviour are specified in the Boatbill-FTU
+Interface Specification.
+
+2 Sizing parameter
+==================
+
+The sizing parameter is ``BANKS``, the number of update engines, each of which
+owns one bank of SRAMs. It is planned at 8 and allowed at 4, and it is a power
+of two. The SRAM count and the flow capacity of 4,096 buckets do not depend on
+it, as the table below shows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - BANKS
+     - Macros a bank
+     - Buckets a bank
+     - Average update load a bank
+     - Update capacity a bank
+   * - 8
+     - 2
+     - 512
+     - 0.125 RMW a cycle
+     - 0.5 RMW a cycle
+   * - 4
+     - 4
+     - 1,024
+     - 0.25 RMW a cycle
+     - 0.5 RMW a cycle
+
+The load is that of uniformly hashed flows at one descriptor a cycle, counting
+one read-modify-write (RMW) for each update. At 4 banks a bank takes two
+neighbouring macro pairs of the same floorplan, and the four fewer engines save
+about 21,000 cells. That setting is the fallback if trial synthesis exceeds what
+one level can hold.
+
+3 Pipeline
+==========
+
+3.1 Stages
+----------
+
+The core pipeline accepts one descriptor per cycle. Its stages are listed below,
+counted in core cycles from the ingress FIFO read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Unit
+     - Work
+   * - 0
+     - I0
+     - ``ftu_ingress``
+     - FIFO read, slot select, descriptor register
+   * - 1
+     - H1
+     - ``ftu_hash``
+     - partial XOR sums of both CRC-32s, LFSR sample decision
+   * - 2
+     - H2
+     - ``ftu_hash``
+     - final CRCs, flow index and signature, bank decode
+   * - 3
+     - D3
+     - ``ftu_dispatch``
+     - engine input register, after one cycle of transport
+   * - 4
+     - E4
+     - ``ftu_engine``
+     - coalescing queue match, then merge or allocate, or a direct load of the
+       issue register when the bank is idle
+   * - 5
+     - E5
+     - ``ftu_engine``
+     - SRAM read
+   * - 6
+     - E6
+     - ``ftu_engine``
+     - read data register
+   * - 7
+     - E7
+     - ``ftu_engine``
+     - compare, add, record decision, write register
+   * - 8
+     - E8
+     - ``ftu_engine``
+     - SRAM write
+
+An update reaches its bucket at edge 8 without contention, or at edge 9 when it
+waits for its bank's read slot. The limit is 10 core cycles after the FIFO
+read.
+
+3.2 Banks and coalescing
+------------------------
+
+Each bank runs at most one RMW every two cycles. Reads take odd edges and
+writes even ones, three edges after their read, so the single-port macro never
+sees both in one cycle. A read of the bucket that the previous RMW is still
+writing takes the newer value from the write register.
+
+Each engine's coalescing queue holds 8 entries. An arriving update is matched
+against the unissued entries that are still open, on bucket and signature, and
+in the same cycle it either merges into the matching entry or allocates a new
+one. The merged sums of every entry are computed in parallel with the match and
+only selected by it, because a match followed by an add takes about 890 ps at
+RVT against a 0.7407 ns cycle. An update that matches the entry being issued
+allocates a new one. A single flow at line rate therefore costs one RMW every
+two cycles, each carrying two updates.
+
+An entry holds 16 bits of packets and 32 bits of bytes, and it closes to
+merging once the top bit of either is set. Merged counts therefore never wrap
+in the queue, even while export is stalled and merges continue.
+
+When a valid bucket's signature differs from the update's, the old flow leaves
+as a collision record and the new flow takes the bucket. When an add would carry
+out of the 32-bit packet or 40-bit byte count, the bucket leaves as an overflow
+record and restarts with the update's counts, because a hot flow wraps its
+packet count in about 3.2 s.
+
+3.3 Backpressure
+----------------
+
+Backpressure exists only at the FIFO read and at an engine's issue. No stage
+between the FIFO read and E4, or after the issue, stalls.
+
+The dispatcher keeps a credit count for each engine's coalescing queue. It reads
+the FIFO only while every queue has room for the descriptor being read and for
+every descriptor between the FIFO and the engines (at most four), so a queue
+never overflows.
+
+An engine reserves an entry of its 4-entry record queue when it issues an RMW,
+for an update and for a scan operation alike, and holds the issue while none is
+free. With one issue every two cycles and three edges from issue to E7, at most
+two reservations are outstanding. A reservation is returned at E7 when the RMW
+produces no record. Record queue space is not checked at the FIFO read, because
+a hot flow would hold such a credit for 5 to 10 cycles and cap throughput.
+
+3.4 Aging scanner
+-----------------
+
+The aging scanner walks the bucket addresses and sends each step, one bucket
+address, to every engine as a scan operation (AGE, FLUSH or CLEAR). A scan
+operation takes a read slot that no update wants, or any read slot after it has
+waited 32 cycles with its record entry held, so a hot flow cannot starve the
+sweep. The same sweep clears the table after a core reset and exports every
+bucket on a flush command.
+
+The age of a bucket is taken against ``now``, the timestamp of the newest
+descriptor read from the ingress FIFO. Every update's descriptor is read before
+the update, so no bucket's last_seen is ahead of ``now``. The idle rule and the
+scan rate are given in the Interface Specification, section 8.
+
+A sweep at the slowest rate visits every bucket within 65,535 core cycles a
+bucket address. At 8 banks that is 512 x 65,535 cycles, 24.9 ms at 1.35 GHz,
+and the slowest setting (4 banks in slow mode) takes 1,024 x 65,535 cycles,
+83.9 ms. Both are far below the 4.29 s (2^16 units of 65.536 us) after which an
+age wraps, so an idle bucket is found before its age wraps as long as export
+backpressure does not hold the sweep.
+
+3.5 Export
+----------
+
+Records and samples meet in the export unit. The packer takes up to three
+records a cycle from the engines' record queues, round robin, fills a beat and
+sends it when it holds three records or 16 cycles after its first record was
+taken. Sampled descriptors wait in a 4-entry queue and take a whole beat each.
+Records are never dropped. A sample that finds its queue full is dropped and
+counted.
+
+3.6 Throughput budget
+---------------------
+
+The table below sets each stage's demand at one descriptor a core cycle in fast
+mode against its capacity. Slow mode scales every core figure by 0.8/1.35,
+while the io side keeps its rate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Demand
+     - Capacity
+   * - Descriptor port
+     - 1.35 G descriptors/s
+     - 2.0 G descriptors/s (two slots each clk_io cycle)
+   * - Ingress FIFO read
+     - one descriptor a core cycle
+     - one descriptor a core cycle
+   * - Bank, uniform flows
+     - 0.125 RMW a cycle (0.25 at 4 banks)
+     - 0.5 RMW a cycle
+   * - Bank, one hot flow
+     - one update a cycle
+     - 0.5 RMW a cycle, two updates each
+   * - Export, collision records
+     - 0.45 G beats/s (one record a descriptor, three a beat)
+     - 1.0 G beats/s
+
+The ingress FIFO is 8 beats deep, which keeps the core reading across the
+pointer round trip. The core takes a beat in two core cycles (1.48 ns). A
+written beat is seen by the core after at most three core cycles (2.2 ns), and
+the freed entry is seen by the io side after at most three clk_io cycles
+(3 ns). With one clk_io cycle to write, the round trip is 6.2 ns, or 4.2 beats.
+
+When every descriptor is sampled (``SAMPLE.SHIFT`` = 0), samples alone ask for
+1.35 G beats/s. Records and samples then alternate, so records keep at least
+0.5 G beats/s, and the samples that do not fit are dropped and counted.
+
+4 Units
+=======
+
+The units and their estimated sizes are listed below. Each module is one file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Estimated cells
+   * - Ingress FIFO, 8 x 762 bits stored
+     - ``ftu_ingress``
+     - clk_io write, core read
+     - 13,000
+   * - Hash and sampler
+     - ``ftu_hash``
+     - core
+     - 9,000
+   * - Dispatcher and credits
+     - ``ftu_dispatch``
+     - core
+     - 1,500
+   * - Update engine, 8 copies
+     - ``ftu_engine``
+     - core, gated
+     - 42,400
+   * - SRAM wrapper, 16 copies
+     - ``ftu_sram``
+     - core
+     - macros
+   * - Aging scanner
+     - ``ftu_scanner``
+     - core, gated
+     - 800
+   * - Record packer and sample queue
+     - ``ftu_export``
+     - core
+     - 6,000
+   * - Egress FIFO, 8 x 512 bits
+     - ``ftu_egress``
+     - core write, clk_io read
+     - 8,500
+   * - Register block and crossings
+     - ``ftu_regs``
+     - clk_reg and core
+     - 3,000
+   * - Clock muxes, gates and reset synchronizers
+     - ``ftu_clocking`` and wrappers
+     - all
+     - 300
+   * - Total, before scan and repair
+     -
+     -
+     - 84,500
+
+Synthesis maps to LVT first (flops and clock buffers), then RVT, and repair may
+use SLVT up to 35% of the cells. The hardest unit is the engine, whose queue
+match must settle in one cycle. Both FIFOs use Gray-coded pointers through
+two-flop synchronizers, and their data words are qualified by those pointers,
+so they hold at both clock ratios (io to core 1.0 to 1.35 and 1.0 to 0.8).
+
+5 Clocks and modes
+==================
+
+5.1 Clocks
+----------
+
+The clocks are given in the table below. Each SDC clock takes its port's name,
+and every clock is created in every mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+     - Use
+   * - pll_a
+     - 1.35 GHz
+     - 0.7407 ns
+     - 25 ps
+     - 8 ps
+     - core in fast mode
+   * - pll_b
+     - 0.8 GHz
+     - 1.25 ns
+     - 35 ps
+     - 8 ps
+     - core in slow mode
+   * - clk_io
+     - 1.0 GHz
+     - 1.0 ns
+     - 30 ps
+     - 8 ps
+     - descriptor and export ports
+   * - clk_reg
+     - 200 MHz
+     - 5.0 ns
+     - 150 ps
+     - 8 ps
+     - register port
+   * - scan_clk
+     - 100 MHz
+     - 10.0 ns
+     - 150 ps
+     - 8 ps
+     - shift and capture on every register
+
+All five clocks are mutually asynchronous. The requirements give no setup
+uncertainty for scan_clk, so the clk_reg figure is used.
+
+5.2 Clock muxes
+---------------
+
+The core clock passes two glitch-free muxes. The first (``u_pll_mux``) selects
+pll_a or pll_b by ``clk_sel``. The second (``u_scan_mux``) selects that clock or
+scan_clk by ``scan_mode``. Each leg of a glitch-free mux is an ICG cell whose
+enable comes from a two-flop synchronizer on that leg's clock, and a leg turns
+on only after the other leg has been seen off. A switch therefore passes only
+whole pulses and completes within three cycles of the old clock and three of
+the new. From fast to slow or back that is at most 5.97 ns
+(3 x 0.7407 ns + 3 x 1.25 ns), or 4.8 pll_b cycles against the 16 allowed.
+
+The mux flops are not scanned. While ``scan_mode`` is low they are cleared
+asynchronously by ``rst_core_n``, so the core clock stops during a core reset,
+and after release the selected leg starts without the other clock. In scan mode
+the reset leaves them alone, so a capture with ``rst_core_n`` low keeps its
+clock. A switch needs both clocks until it completes, which sets the PLL A
+power-down rule of the Interface Specification, section 13.
+
+The clk_io and clk_reg trees each start at a plain clock mux (``u_io_mux`` and
+``u_reg_mux``) selected by ``scan_mode``. Its select is static during a test
+session, and the first shift replaces whatever a switch left in those
+registers.
+
+5.3 Modes
+---------
+
+The three modes are timed on one database, as the table below shows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Core clock
+     - clk_sel
+     - scan_mode
+     - scan_en
+     - Port budgets
+   * - fast
+     - pll_a
+     - 0
+     - 0
+     - 0
+     - clk_io and clk_reg ports
+   * - slow
+     - pll_b
+     - 1
+     - 0
+     - 0
+     - clk_io and clk_reg ports
+   * - shift
+     - scan_clk
+     - any
+     - 1
+     - 1
+     - none
+
+The unselected mux legs are blocked by case analysis on the legs' gated clock
+pins, each with its reason in a comment. No generated clocks are created on the
+mux outputs. Capture in test runs on scan_clk at 100 MHz and is not a sign-off
+mode. Its hold is checked by an own timing run (section 10.3).
+
+5.4 Clock tree
+--------------
+
+One core tree starts at the second mux output. It reaches every core register,
+the sixteen SRAM clock pins, and nine ICG clock gates, one for each update
+engine and one for the scanner. Each gate's test enable is ``scan_en``.
+
+The targets are an insertion delay of at most 380 ps from either PLL pin, the
+two insertion delays within 25 ps of each other, and a skew of at most 60 ps in
+each domain. Every cell on a clock path (mux legs, gates and tree buffers) is
+LVT or SLVT, because at RVT the two muxes alone take about 112 ps at SS. The
+insertion delay is budgeted at SS as the table below shows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Budget
+   * - PLL pin to the first mux
+     - 30 ps
+   * - Both glitch-free muxes
+     - 90 ps
+   * - Trunk to the clock gates
+     - 100 ps
+   * - Clock gates and leaf buffers
+     - 125 ps
+   * - Sum
+     - 345 ps
+   * - Margin to the 380 ps target
+     - 35 ps
+
+The paths from pll_a and pll_b share everything below the first mux's output,
+so their difference comes only from the pin routes and the two legs of that
+mux. The two PLL pins are neighbours with matched routes, and both legs use the
+same cells.
+
+The SRAM clock pins are balanced about 30 ps ahead of the engine registers,
+inside the skew bound. SRAM input hold is 50 ps in the macro's Liberty and
+55 ps with its 10% derate, so with the 8 ps hold uncertainty an input path from
+an engine register needs 33 ps of clock-to-output and wire delay. That closes
+with at most one delay cell a pin.
+
+In shift mode scan_clk reaches the sinks of all three trees, which then form one
+domain with the 60 ps skew bound at SS and FF. Delay cells on the scan_clk legs
+of ``u_io_mux`` and ``u_reg_mux`` bring those trees' scan_clk arrival to the
+core tree's. The clk_io tree spans both strips and may arrive later than the
+core tree, in which case the delay goes on the scan_clk leg of ``u_scan_mux``
+instead.
+
+5.5 Pulse width
+---------------
+
+A whole pll_a high pulse is 370.37 ps, only 0.37 ps above the 370 ps floor for
+a mux output pulse. Each cell on the path shifts the high phase by its fall
+delay minus its rise delay (7.5 ps for an RVT ICGx1 at SS). The mux cells are
+therefore chosen and sized so that this difference, summed from each PLL pin to
+each mux output, is within 0.3 ps at SS and FF. Timing analysis reports the sum
+and the switching simulation measures the pulses. The pll_b high pulse is
+625 ps and has ample margin.
+
+5.6 Crossings
+-------------
+
+Every path between the functional clocks crosses through a two-flop
+synchronizer or a word that a synchronized pointer or toggle qualifies. Each
+such path keeps a setup bound that ignores clock latency, and its hold check is
+removed (``set_max_delay -ignore_clock_latency`` with ``set_false_path
+-hold``), in both functional modes. The bounds are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Bound
+     - Reason
+   * - FIFO data words, held register fields and read data
+     - one period of the destination clock
+     - the word is stable before the pointer or toggle that qualifies it has
+       crossed
+   * - Gray pointer bits, toggles and synchronized levels
+     - 90% of one period of the source clock
+     - bits launched on one edge reach their synchronizer within one source
+       cycle of each other, so at most one Gray bit is in flight
+
+The crossings are the ingress FIFO (clk_io to core), the egress FIFO (core to
+clk_io), the register handshake (clk_reg to core and back) and the reset-done
+levels into the io and reg sides.
+
+6 Resets
+========
+
+Each domain has its own reset pin, asserted asynchronously and released through
+a synchronizer. The core synchronizer holds the core in reset for 16 edges after
+the core clock restarts, because that clock is stopped while ``rst_core_n`` is
+low. The io and reg synchronizers release two edges after their pin. Registers
+that need a reset use a synchronous one, because no ASAP7 scan flop has an
+asynchronous reset. In scan mode the synchronizers are bypassed, so the tester
+controls reset.
+
+Each clock crossing is reset when either of its domains is reset. Each side of a
+crossing has its own synchronizer of the combined pin reset, so both sides
+enter reset together, while a Gray pointer needs two edges of the reading clock
+to cross. The io sides of the FIFOs release only after the core side has
+released. After a core reset the scanner clears all 4,096 buckets before
+``desc_ready`` rises, because SRAM contents are undefined at power-up and a
+core reset must lose every bucket. What each
+reset loses, and each reset's minimum length, are given in the Interface
+Specification, section 12.
+
+7 Floorplan
+===========
+
+7.1 Core size
+-------------
+
+The outline is 3:2 with the long edges west and east, sized for 63% utilization
+of the core by cells and macros. The estimate is given in the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Count
+     - Area each
+     - Area
+   * - Scan flops
+     - 28,000
+     - 0.36 um2
+     - 10,080 um2
+   * - Other cells
+     - 55,000
+     - about 0.09 um2
+     - 4,920 um2
+   * - SRAM macros, 16.72 x 84 um
+     - 16
+     - 1,404.5 um2
+     - 22,472 um2
+   * - Total
+     -
+     -
+     - 37,472 um2
+
+At 63% this needs 59,480 um2, which a core of 200 x 300 um (60,000 um2, 62.5%)
+provides. Each 1,000 flops above the estimate adds 0.6 points of utilization.
+The outline is derived again from the synthesized area at RTL freeze, at the
+same 63%, and is then fixed.
+
+7.2 Regions
+-----------
+
+The data flows from west to east. The regions are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Place
+     - Contents
+   * - North macro row
+     - against the north core edge, 84 um high
+     - banks 0 to 3, two macros each
+   * - Middle band
+     - 132 um high
+     - engine logic at the channel mouths, hash, dispatcher, scanner, packer,
+       register block, clock root
+   * - South macro row
+     - against the south core edge, 84 um high, split by a central corridor
+     - banks 4 and 5 west of the corridor, 6 and 7 east
+   * - West strip
+     - full height, beside the rows
+     - ingress FIFO
+   * - East strip
+     - full height, beside the rows
+     - egress FIFO and export registers
+   * - South corridor
+     - centre of the south row
+     - clock, reset, register and scan pins, clock muxes
+
+The rows and the band make up the height (84 + 132 + 84 = 300 um).
+
+7.3 Macro rows
+--------------
+
+The macros of a bank face each other across a channel, so that the pins of both,
+all on one long edge on M4, open into it. In R0 the macro's clock, control and
+address pins lie at the top of that edge, write data in the middle and read data
+at the bottom. Each macro is therefore turned so that address and clock lie
+nearest the middle band, MX and R180 in the north row and R0 and MY in the
+south row.
+
+A channel is 2.5 um wide and free of cells, and neighbouring banks abut. A
+channel that holds tapped rows needs at least 14 um, so four of them would take
+56 um of each row and leave about 5 um for each strip. The bank's
+signals leave the channel on M4 and run on M5 over the macros, where a macro's
+16.72 um width gives 348 tracks. Each engine's SRAM-facing registers and their
+hold cells sit at its channel mouth.
+
+The south corridor is at least 16 um wide, so that its rows keep 14 um, the
+least width that receives taps beside a macro, inside 1 um halos. The strips
+take the rest of each row. The table below shows that each row adds up to the
+core width, which the floorplan script asserts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - North row
+     - South row
+   * - Eight macros of 16.72 um
+     - 133.76 um
+     - 133.76 um
+   * - Four channels of 2.5 um
+     - 10.00 um
+     - 10.00 um
+   * - Corridor
+     - none
+     - 16.00 um
+   * - West strip
+     - 28.12 um
+     - 20.12 um
+   * - East strip
+     - 28.12 um
+     - 20.12 um
+   * - Core width
+     - 200.00 um
+     - 200.00 um
+
+7.4 Pins
+--------
+
+The pins are placed by edge as the table below shows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layers
+     - Pins
+   * - West
+     - ``desc_valid``, ``desc_ready``, ``desc_data`` in the parser's bit order
+     - M4 and M6
+     - 770
+   * - East
+     - ``exp_valid``, ``exp_ready``, ``exp_data``
+     - M4 and M6
+     - 514
+   * - South
+     - clocks, ``clk_sel``, resets, register port, scan
+     - M5
+     - 182
+
+On the west edge the pins spread over the full 300 um, 385 a layer, one every
+0.78 um. The south pins take 17.5 um at one pin every second M5 track, centred
+on the corridor. ``pll_a`` and ``pll_b`` are neighbouring pins.
+
+7.5 Routing layers and the M7 reservation
+-----------------------------------------
+
+Signals route on M1 to M7, and M8 and M9 carry power. A third of the M7 tracks
+is left to the chip's north-south trunks. M7 runs north-south at a 64 nm pitch,
+so the 200 um core holds 3,125 tracks, of which 1,042 are reserved. The
+reservation is laid as ten routing blockages over the full height, one in each
+tenth of the core width and a third of that tenth wide (6.72 um or 105 tracks,
+1,050 tracks in all). The block's abstract leaves these stripes open.
+
+8 Power
+=======
+
+The supply rails follow the rows on M1 and M2. Vertical M5 straps cross the rows
+and each macro, where they meet the macro's M4 supply pins. M8 and M9 carry the
+mesh and the block's supply pins. Via stacks from M5 to M8 stand only between
+the reserved M7 stripes.
+
+Static IR drop is at most 2.5% on each rail at the typical corner, 17.5 mV of
+0.7 V, counting 2.5 mW for each SRAM (40 mW in all). The limit is shared
+between the levels of the grid as the table below shows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the grid
+     - Share
+   * - M8 and M9 mesh, from the supply pins to the via stacks
+     - 6.0 mV
+   * - Via stacks and M5 straps
+     - 5.0 mV
+   * - M1 and M2 rails between M5 straps
+     - 4.0 mV
+   * - Margin
+     - 2.5 mV
+
+The rail share sets the M5 strap pitch. The logic is estimated at about 80 mW
+at 1.35 GHz (an estimate, since nothing has been run), or about 3 uA per um2
+over the 37,500 um2 outside the macros. A rail serves 0.54 um of row height and
+has 28 ohm/um with M1 and M2 in parallel, so its drop between straps fed from
+both ends is 5.8 uV times the square of the pitch in um. At twice the average
+density the 4.0 mV share allows an 18 um pitch. The straps stand in VDD and VSS
+pairs at a pitch of at most 16 um, which also puts a whole pair over every
+16.72 um wide macro.
+
+9 Test
+======
+
+Every register is scanned except the clock-mux flops and the reset
+synchronizers. The scan flop (SDFH) has only an inverted output, so chains
+invert. No chain crosses from one clock tree to another, so no lockup latch is
+needed. The scan ports stand in the RTL, with ``scan_out`` driven low there, and
+are listed as inserted. The nine clock gates pass the clock while ``scan_en`` is
+high.
+
+The test target is 48 chains of at most 600 flops, which hold 28,800 flops. A
+count of the stored bits unit by unit gives more registers than the 28,000 of
+section 7.1, as the table below shows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Registers (estimate)
+     - Main contents
+     - Chains at 600
+   * - clk_io
+     - 6,700
+     - ingress storage (8 x 762), export output register (512)
+     - 12
+   * - clk_reg
+     - 100
+     - request and answer handshake, read data
+     - 1
+   * - core
+     - 25,500
+     - engines (8 x 2,100), egress storage (8 x 512), sample queue and packer
+       beat, hash pipeline
+     - 43
+   * - Total
+     - 32,300
+     -
+     - 56
+
+At 8 banks the 48 scan ports then carry chains of up to about 690 flops
+(37 core chains and 10 io chains), and a load takes 6.9 us at 100 MHz. At 4
+banks the core tree has about 17,100 registers and 42 chains of 600 suffice.
+The synthesized count decides, and a miss of the 600-flop target is listed as
+pending with its figure.
+
+10 Verification
+===============
+
+10.1 Model and testbench
+------------------------
+
+The Interface Specification and a reference model come before the RTL. The
+testbench is written from the specification by a different author from the RTL.
+It checks each exported record and sample against the model, checks the port
+protocols and register values, and after a final flush checks that every flow's
+exported packets and bytes add up to what was sent. Where the specification
+leaves an order free, the testbench checks the per-flow totals and the rules
+that do hold, not the sequence. Descriptor timestamps are chip time chosen by
+the testbench, so aging runs move time forward without waiting for it.
+
+10.2 Testbench runs
+-------------------
+
+The testbench runs are listed below. Together they stay within twelve runs and
+40 s in the sign-off simulation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Content
+   * - Workload, uniform flows, fast and slow
+     - two present slots every clk_io cycle, ``exp_ready`` high, prints the
+       throughput figure and gives the activity for power
+   * - Workload, one hot flow, fast and slow
+     - as above, with every descriptor in one flow
+   * - Collisions
+     - flows colliding on a few buckets, two flows alternating on one bucket,
+       random backpressure on both buses
+   * - Aging
+     - short scan interval, a pause in traffic followed by a jump in time, an
+       update and a scan of one bucket across a last_seen boundary
+   * - Flush under backpressure
+     - ``exp_ready`` held low through a flush, with traffic before and during
+       it, every flow's sums checked
+   * - Registers and sampling
+     - every register, reset values, unmapped addresses, sample rates, a full
+       sample queue
+   * - Resets alone
+     - each reset alone in mid-traffic at its minimum length, at each offset
+       within a transfer between clocks, and an access in the first cycle after
+       each reset ends
+   * - Resets together
+     - all three resets at their minimum lengths from a random start state
+   * - Clock switching
+     - ``clk_sel`` in each direction in mid-traffic
+
+10.3 Other checks
+-----------------
+
+The following checks stand outside the testbench:
+
+* An engine test preloads buckets near 2^32 packets and 2^40 bytes, and queue
+  entries near their 16-bit and 32-bit limits, and checks the overflow records
+  and the closing of entries.
+* The sign-off simulation runs every testbench run on the synthesized and the
+  final netlists, and measures coverage and mutants.
+* A short four-state simulation checks that no control output is unknown after
+  reset.
+* A scan shift simulation passes a pattern through every chain, including a
+  capture with ``rst_core_n`` low.
+* A scan entry test with both PLLs stopped and a random clock-mux state follows
+  the entry sequence of the Interface Specification, section 13 (planned).
+* The switching simulation runs the final netlist with delays from the routed
+  layout at SS and FF, switching in each direction.
+* Sign-off timing covers the three modes at SS and FF with the crossing bounds
+  of section 5.6.
+* An own hold check at SS and FF on the routed layout times capture, with
+  scan_clk on all three trees and ``scan_en`` low. Until it has run, hold in
+  capture is open.
+
+10.4 Own measurements
+---------------------
+
+The sign-off command does not measure the quantities below, so the project's
+scripts do, on the final layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Limit
+   * - Insertion delay from each PLL pin, at SS and FF
+     - 380 ps, the two within 25 ps
+   * - Skew in each domain
+     - 60 ps
+   * - scan_clk skew over the sinks of all three trees
+     - 60 ps
+   * - Rise-to-fall difference from each PLL pin to each mux output
+     - 0.3 ps
+   * - Clock switching in each direction
+     - no mux output pulse under 370 ps, complete within 16 cycles of the
+       slower clock
+   * - SLVT share of cells
+     - 35%
+   * - Utilization at the floorplan
+     - 63%
+   * - Reserved M7 tracks
+     - one third
+   * - Pin sides and order
+     - section 7.4
+   * - Scan chains
+     - 48, at most 600 flops each, every chain shifts
+
+No figures from runs are given in this document, because none has been run.

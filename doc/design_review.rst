@@ -1,0 +1,182 @@
+==========================
+Boatbill-FTU Design Review
+==========================
+
+1 Result
+========
+
+The architecture was reviewed before any design work, and again once the
+decisions that the plan had left open were made. Each review worked concrete
+cases through the requirements and the plan, and reported only faults that it
+could show. Rows R1 to R9 come from the first review and rows S1 to S6 from the
+second. No requirement was eased. The findings are listed in the table below
+with their fixes and the test or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Record-queue credits taken at the FIFO read capped throughput. A hot
+       flow holds such a credit for 5 to 10 cycles, so four entries carry about
+       0.53 descriptor a cycle. Scan operations took no credit, so a flush
+       under export backpressure overflowed a record queue.
+     - high
+     - The dispatcher checks only coalescing-queue room. Every RMW, for an
+       update or a scan operation, reserves a record entry at issue and waits
+       while none is free (Architecture, section 3.3).
+     - Workload runs for uniform flows and one hot flow in fast and slow mode,
+       each with a throughput figure of at least 1,000, and the flush under
+       backpressure run with every flow's sums checked.
+   * - R2
+     - With ``now`` delayed ten cycles and forwarding, a bucket's last_seen
+       could be one unit ahead of ``now`` across a 65.5 us boundary. The age
+       then read 0xFFFF and an active flow was exported as idle.
+     - high
+     - The plan's fix, under which an age with bit 15 set is never idle, is
+       superseded by the aging rule of the Interface Specification, section 8
+       (row S5). ``now`` is taken undelayed, so last_seen is never ahead of
+       it.
+     - Aging run with an update and a scan of one bucket across a last_seen
+       boundary and no idle record, and the model's check of every idle
+       record.
+   * - R3
+     - A hot flow never collides or idles, and its 32-bit packet count wraps
+       after 3.2 s (the 40-bit byte count after about 11 s at 100 GB/s),
+       losing 2^32 packets silently.
+     - medium
+     - An add that would carry exports the bucket as an OVERFLOW record and
+       restarts it with the update's counts (Interface Specification,
+       section 6).
+     - Engine test with buckets preloaded near each limit, and the model's
+       overflow record.
+   * - R4
+     - A whole pll_a pulse is 370.37 ps, 0.37 ps above the 370 ps floor. Each
+       cell shifts the high phase by its fall delay minus its rise delay, and
+       an ICGx1 and OR2 mux leaves 365.2 ps at SS in steady running.
+     - high
+     - The mux cells are chosen and sized so that the summed rise-to-fall
+       difference from each PLL pin to each mux output is within 0.3 ps at SS
+       and FF (Architecture, section 5.5).
+     - Timing report of the difference, and the switching simulation of the
+       final netlist with routed delays at SS and FF.
+   * - R5
+     - ``rst_core_n`` cleared the mux flops and so stopped the clock that its
+       own reset needed. The synchronous resets and the FIFO reset could not
+       finish, the io side could release with a stale pointer, and a scan
+       capture with ``rst_core_n`` low lost its clock.
+     - medium
+     - The mux flops are cleared only while ``scan_mode`` is low, the core is
+       held in reset for 16 edges after its clock restarts, and the io sides
+       release after the core side (Architecture, sections 5.2 and 6).
+     - Reset runs with ``rst_core_n`` alone in mid-traffic at its minimum
+       length, with no replayed beat, and the scan shift simulation with a
+       capture under reset.
+   * - R6
+     - In shift mode scan_clk reached three trees that were never balanced
+       against each other. The core tree took about 280 ps, clk_reg 150 to
+       190 ps and clk_io 300 to 365 ps, which gave 130 to 175 ps of skew in
+       one domain against 60 ps.
+     - high
+     - Delay cells on the scan_clk legs bring the three trees within 60 ps of
+       each other at SS and FF (Architecture, section 5.4).
+     - Own scan_clk skew measurement over the sinks of all three trees, and
+       sign-off hold in shift mode.
+   * - R7
+     - With RVT clock cells the muxes take 112 ps, the trunk 105 ps and the
+       gates and leaves 160 ps, which with the pin leg gives 407 ps against
+       the 380 ps insertion target.
+     - medium
+     - Every clock-path cell is LVT or SLVT, within a budget of 345 ps
+       (Architecture, section 5.4).
+     - Own insertion-delay measurement from each PLL pin at SS and FF.
+   * - R8
+     - The E4 match followed by the merge add takes about 888 ps at RVT and
+       675 ps at LVT, against about 642 ps available at SS with OCV and
+       uncertainty.
+     - medium
+     - The merged sums of every entry are computed in parallel with the match
+       and selected by it, with LVT-first mapping (Architecture, section 3.2).
+     - Placed timing at SS of the trial netlist, path by path, in its run
+       record.
+   * - R9
+     - With 14 um channels a row of eight macros needed 229.8 um of the
+       200 um core. The south row with its corridor left 3 um a channel, and
+       corridor rows without taps.
+     - medium
+     - Channels of 2.5 um free of cells, abutting banks, a corridor of at
+       least 16 um, and a floorplan script that asserts each row's sum
+       (Architecture, section 7.3).
+     - Floorplan check in CI, and the sign-off placement checks (taps).
+   * - S1
+     - A reset of clk_io alone clears the ingress write pointer while the core
+       side, reset later, still compares against the old pointer and reads
+       old FIFO words a second time.
+     - high
+     - Both sides of each crossing are reset from the combined pin reset,
+       asserted asynchronously on both sides at once, while a pointer needs
+       two edges of the reading clock to cross. The io side releases only
+       after the core side (Interface Specification, section 12).
+     - Reset runs with each reset alone in mid-traffic, at its minimum length,
+       at each offset within a transfer between clocks.
+   * - S2
+     - While export is stalled, merges keep adding into an open coalescing
+       entry, whose packet and byte sums could wrap silently.
+     - medium
+     - Entries hold 16 bits of packets and 32 bits of bytes, and an entry
+       closes to merging once a top bit is set. Later updates allocate new
+       entries, and when the queue is full the credits stop the FIFO reads
+       (Interface Specification, section 7).
+     - Engine test with entries near their limits, and the flush under
+       backpressure run.
+   * - S3
+     - The FIFO crossings had no delay bound, so a routed data word could
+       arrive after the pointer that qualifies it, or the bits of a Gray
+       pointer in different cycles.
+     - medium
+     - Every crossing path gets ``set_max_delay -ignore_clock_latency``, one
+       destination period for FIFO words and less than one source period for
+       Gray pointer bits, with hold excluded, in both functional modes
+       (Architecture, section 5.6).
+     - Sign-off timing in the fast and slow modes.
+   * - S4
+     - Capture runs with scan_clk on all three trees and ``scan_en`` low, but
+       no sign-off mode times it, so hold between the trees in capture is
+       never checked.
+     - medium
+     - An own hold check at SS and FF with scan_clk on all three trees and
+       ``scan_en`` low, under the capture constraints, on the routed layout
+       (Architecture, section 10.3).
+     - Open until that check has run on the routed layout.
+   * - S5
+     - With a timeout near 2^15 units, a pause of a few units in traffic lets
+       an idle bucket's age jump past 2^15 when traffic resumes. The bit-15
+       rule of row R2 then hides the bucket until its age wraps, about 2.1 s
+       later.
+     - medium
+     - ``now`` is the undelayed timestamp of the newest descriptor, and every
+       age from the timeout up is idle (Interface Specification, section 8).
+       This supersedes the fix of row R2.
+     - Aging run with a pause in traffic.
+   * - S6
+     - With both PLLs stopped the PLL leg of the second mux can never be seen
+       off, so its scan_clk leg never turns on and the core's scan clock never
+       starts.
+     - high
+     - The scan entry sequence holds ``rst_core_n`` low with ``scan_mode``
+       low, then raises ``scan_mode``, then releases ``rst_core_n``
+       (Interface Specification, section 13).
+     - Scan entry test with both PLLs stopped and a random clock-mux state
+       (planned).
+
+2 Open items
+============
+
+Hold in capture (S4) stays open until its own check has run on the routed
+layout. The scan entry test (S6) is planned and has not run. The tests and runs
+named in the table are those of the Architecture, section 10.
