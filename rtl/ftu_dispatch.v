@@ -82,7 +82,8 @@ module ftu_dispatch #(
     // register holds the room left after I0, H1 and D3 and the read itself.
     reg              read_d1;
     reg [2:0]        limit [0:BANKS-1];
-    wire [BANKS-1:0] bank_allow;
+    wire [BANKS-1:0] room_for_read;
+    wire [BANKS-1:0] room_for_two;
 
     always @(posedge clk) begin
         if (rst)
@@ -102,11 +103,14 @@ module ftu_dispatch #(
                     limit[b] <= LIMIT_MAX - {2'd0, read_allow} - {2'd0, read_d1} - {2'd0, h2_bank[b]};
             end
 
-            assign bank_allow[b] = h2_bank[b] ? used < {1'b0, limit[b]} : used <= {1'b0, limit[b]};
+            assign room_for_read[b] = used <= {1'b0, limit[b]};
+            assign room_for_two[b]  = used < {1'b0, limit[b]};
         end
     endgenerate
 
-    assign read_allow = &bank_allow;
+    // The H2 descriptor needs a second entry only in its own bank, so its
+    // index selects one bank's check and stays off the compares.
+    assign read_allow = (&room_for_read) & (~h2_valid | room_for_two[h2_index[BANK_BITS-1:0]]);
 
     // ------------------------------------------------------------------------
     // Assertions

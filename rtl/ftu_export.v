@@ -12,15 +12,13 @@ module ftu_export #(
     output [BANKS-1:0]       rec_ready,
     input                    smp_valid,
     input  [422:0]           smp_data,
-    output reg               beat_valid,
+    output                   beat_valid,
     output [511:0]           beat_data,
     input                    beat_ready,
     output [1:0]             records_sent,
     output [1:0]             samples_sent,
     output [1:0]             sample_dropped
 );
-
-    localparam BANK_BITS = $clog2(BANKS);
 
     // ------------------------------------------------------------------------
     // Output beat
@@ -33,44 +31,33 @@ module ftu_export #(
     reg  [1:0]   sample_read;
     reg  [1:0]   sample_write;
     reg  [422:0] sample_entry [0:3];
-    reg          beat_sample;
-    reg  [425:0] beat_body;
     reg          prefer_sample;
 
-    wire out_free      = ~beat_valid | beat_ready;
+    // The beat goes straight from the fill slots or the sample queue head
+    // into the egress FIFO, which registers it.
     wire records_ready = (fill_count == 2'd3) | ((fill_count != 2'd0) & (fill_timer == 4'd15));
     wire sample_ready  = sample_count != 3'd0;
-    wire load_records  = out_free & records_ready & (~sample_ready | ~prefer_sample);
-    wire load_sample   = out_free & sample_ready & (~records_ready | prefer_sample);
+    wire send_sample   = sample_ready & (~records_ready | prefer_sample);
+    wire load_records  = beat_ready & records_ready & ~send_sample;
+    wire load_sample   = beat_ready & send_sample;
 
     always @(posedge clk) begin
-        if (rst) begin
-            beat_valid    <= 1'b0;
+        if (rst)
             prefer_sample <= 1'b0;
-        end
-        else begin
-            beat_valid <= load_records | load_sample | (beat_valid & ~beat_ready);
-            if (load_records)
-                prefer_sample <= 1'b1;
-            else if (load_sample)
-                prefer_sample <= 1'b0;
-        end
+        else if (load_records)
+            prefer_sample <= 1'b1;
+        else if (load_sample)
+            prefer_sample <= 1'b0;
     end
 
-    always @(posedge clk) begin
-        if (load_records) begin
-            beat_sample <= 1'b0;
-            beat_body   <= {fill_slot[2], fill_slot[1], fill_slot[0]};
-        end
-        else if (load_sample) begin
-            beat_sample <= 1'b1;
-            beat_body   <= {3'd0, sample_entry[sample_read]};
-        end
-    end
+    // Slots past the count hold stale records and read as zero.
+    wire [425:0] records = {fill_slot[2] & {142{fill_count == 2'd3}},
+                            fill_slot[1] & {142{fill_count >= 2'd2}},
+                            fill_slot[0] & {142{fill_count != 2'd0}}};
 
-    assign beat_data      = {84'd0, beat_body, beat_sample, ~beat_sample};
-    assign records_sent   = load_records ? fill_count : 2'd0;
-    assign samples_sent   = {1'b0, load_sample};
+    assign beat_valid     = records_ready | sample_ready;
+    assign beat_data      = send_sample ? {87'd0, sample_entry[sample_read], 2'b10}
+                                        : {84'd0, records, 2'b01};
 
     // ------------------------------------------------------------------------
     // Sample queue
@@ -78,8 +65,6 @@ module ftu_export #(
 
     wire sample_full = sample_count[2];
     wire sample_push = smp_valid & ~sample_full;
-
-    assign sample_dropped = {1'b0, smp_valid & sample_full};
 
     always @(posedge clk) begin
         if (rst) begin
@@ -101,6 +86,28 @@ module ftu_export #(
             sample_entry[sample_write] <= smp_data;
     end
 
+    // Counter increments, registered because the counters sit apart
+    reg [1:0] records_count;
+    reg       samples_count;
+    reg       dropped_count;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            records_count <= 2'd0;
+            samples_count <= 1'b0;
+            dropped_count <= 1'b0;
+        end
+        else begin
+            records_count <= load_records ? fill_count : 2'd0;
+            samples_count <= load_sample;
+            dropped_count <= smp_valid & sample_full;
+        end
+    end
+
+    assign records_sent   = records_count;
+    assign samples_sent   = {1'b0, samples_count};
+    assign sample_dropped = {1'b0, dropped_count};
+
     // ------------------------------------------------------------------------
     // Record choice
     // ------------------------------------------------------------------------
@@ -110,72 +117,133 @@ module ftu_export #(
     // choice, because its queue head is about to change.
     reg  [BANKS-1:0]     grant [0:2];
     reg  [1:0]           take_count;
-    reg  [BANK_BITS-1:0] pointer;
+    reg  [BANKS-1:0]     upper;
 
     wire [BANKS-1:0]     take     = grant[0] | grant[1] | grant[2];
     wire [BANKS-1:0]     eligible = rec_valid & ~take;
-    wire [1:0]           room     = 2'd3 - ((load_records ? 2'd0 : fill_count) + take_count);
 
-    // rotate so that position 0 is the engine after the last one taken
-    wire [2*BANKS-1:0]   eligible_twice = {eligible, eligible};
-    wire [BANKS-1:0]     rotated        = eligible_twice[{1'b0, pointer} +: BANKS];
+    // Records land a cycle after the choice, into the beat as it is then.
+    // None are chosen to land in a beat that may leave at that edge, so the
+    // landing slots depend on registers alone. A beat that leaves takes no
+    // landing records with it, so after it the room is three, and beat_ready
+    // only selects that at the end.
+    wire [1:0]           stay_count  = fill_count + take_count;
+    wire                 timer_clear = load_records | (fill_count == 2'd0);
+    wire [3:0]           next_timer  = timer_clear ? 4'd0 : (fill_timer == 4'd15) ? fill_timer : fill_timer + 1'b1;
+    wire                 stay_timer  = (fill_count != 2'd0) & (fill_timer >= 4'd14);
+    wire                 stay_ready  = (stay_count == 2'd3) | ((stay_count != 2'd0) & stay_timer);
+    wire                 room_one    = load_records | (~stay_ready & (stay_count != 2'd3));
+    wire                 room_two    = load_records | (~stay_ready & ~stay_count[1]);
+    wire                 room_three  = load_records | (~stay_ready & (stay_count == 2'd0));
 
-    // rank = records ahead of this position in round-robin order, saturated
-    reg  [1:0]           rank [0:BANKS-1];
-    reg  [BANKS-1:0]     chosen;
-    reg  [BANK_BITS-1:0] last_chosen;
-    reg  [1:0]           chosen_count;
-    reg  [1:0]           ahead;
-    integer              i;
+    // Round-robin order runs through the engines marked in upper, then the
+    // rest, both by index, so that no rotation is needed. The order moves on
+    // a cycle after a choice, when the engines chosen are left out anyway.
+    // For each of the sixteen places of that order, ahead_one, ahead_two and
+    // ahead_three tell whether at least that many eligible engines come
+    // before it. They are OR trees, shallower than counters.
+    wire [2*BANKS-1:0] order = {eligible & ~upper, eligible & upper};
+
+    reg  [2*BANKS-1:0] ahead_one;
+    reg  [2*BANKS-1:0] ahead_two;
+    reg  [2*BANKS-1:0] ahead_three;
+    reg                seen_one;
+    reg                seen_two;
+    reg                seen_three;
+    integer            i;
 
     always @(*) begin
-        ahead = 2'd0;
-        for (i = 0; i < BANKS; i = i + 1) begin
-            rank[i] = ahead;
-            if (rotated[i] & (ahead != 2'd3))
-                ahead = ahead + 1'b1;
+        seen_one   = 1'b0;
+        seen_two   = 1'b0;
+        seen_three = 1'b0;
+        for (i = 0; i < 2 * BANKS; i = i + 1) begin
+            ahead_one[i]   = seen_one;
+            ahead_two[i]   = seen_two;
+            ahead_three[i] = seen_three;
+            seen_three     = seen_three | (order[i] & seen_two);
+            seen_two       = seen_two | (order[i] & seen_one);
+            seen_one       = seen_one | order[i];
         end
     end
 
+    // eligible engines in all, up to three, without the order
+    reg total_one;
+    reg total_two;
+    reg total_three;
+
     always @(*) begin
-        chosen_count = 2'd0;
-        last_chosen  = {BANK_BITS{1'b0}};
+        total_one   = 1'b0;
+        total_two   = 1'b0;
+        total_three = 1'b0;
         for (i = 0; i < BANKS; i = i + 1) begin
-            chosen[i] = rotated[i] & (rank[i] < room);
-            if (chosen[i]) begin
-                chosen_count = rank[i] + 1'b1;
-                last_chosen  = i[BANK_BITS-1:0];
-            end
+            total_three = total_three | (eligible[i] & total_two);
+            total_two   = total_two | (eligible[i] & total_one);
+            total_one   = total_one | eligible[i];
         end
     end
 
-    genvar b;
-    genvar r;
-    generate
-        for (r = 0; r < 3; r = r + 1) begin : g_grant
-            wire [BANKS-1:0] place;
-            for (b = 0; b < BANKS; b = b + 1) begin : g_bank
-                wire [BANK_BITS-1:0] position = b[BANK_BITS-1:0] - pointer;
-                assign place[b] = chosen[position] & (rank[position] == r);
+    // place r of this choice goes to the engine with exactly r ahead
+    reg  [BANKS-1:0]   first;
+    reg  [BANKS-1:0]   second;
+    reg  [BANKS-1:0]   third;
+    reg  [1:0]         chosen_count;
+
+    always @(*) begin
+        for (i = 0; i < BANKS; i = i + 1) begin
+            if (upper[i]) begin
+                first[i]  = eligible[i] & room_one   & ~ahead_one[i];
+                second[i] = eligible[i] & room_two   & ahead_one[i] & ~ahead_two[i];
+                third[i]  = eligible[i] & room_three & ahead_two[i] & ~ahead_three[i];
             end
-            always @(posedge clk) begin
-                if (rst)
-                    grant[r] <= {BANKS{1'b0}};
-                else
-                    grant[r] <= place;
+            else begin
+                first[i]  = eligible[i] & room_one   & ~ahead_one[BANKS+i];
+                second[i] = eligible[i] & room_two   & ahead_one[BANKS+i] & ~ahead_two[BANKS+i];
+                third[i]  = eligible[i] & room_three & ahead_two[BANKS+i] & ~ahead_three[BANKS+i];
             end
         end
-    endgenerate
+        if (total_three & room_three)
+            chosen_count = 2'd3;
+        else if (total_two & room_two)
+            chosen_count = 2'd2;
+        else if (total_one & room_one)
+            chosen_count = 2'd1;
+        else
+            chosen_count = 2'd0;
+    end
+
+    // The next order starts after the last engine taken, which holds the
+    // highest place among the grants. An all-clear upper gives the same
+    // order as all set.
+    wire [BANKS-1:0] last_taken = (grant[2] != {BANKS{1'b0}}) ? grant[2] : (grant[1] != {BANKS{1'b0}}) ? grant[1] : grant[0];
+    reg  [BANKS-1:0] next_upper;
+
+    always @(*) begin
+        for (i = 0; i < BANKS; i = i + 1)
+            next_upper[i] = ~|(last_taken >> i);
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            grant[0] <= {BANKS{1'b0}};
+            grant[1] <= {BANKS{1'b0}};
+            grant[2] <= {BANKS{1'b0}};
+        end
+        else begin
+            grant[0] <= first;
+            grant[1] <= second;
+            grant[2] <= third;
+        end
+    end
 
     always @(posedge clk) begin
         if (rst) begin
             take_count <= 2'd0;
-            pointer    <= {BANK_BITS{1'b0}};
+            upper      <= {BANKS{1'b1}};
         end
         else begin
             take_count <= chosen_count;
-            if (|chosen)
-                pointer <= pointer + last_chosen + 1'b1;
+            if (|take)
+                upper <= next_upper;
         end
     end
 
@@ -185,23 +253,23 @@ module ftu_export #(
     // Beat fill
     // ------------------------------------------------------------------------
 
-    // Taken records land behind the records already held, or from slot 0
-    // when the held beat leaves in the same cycle.
-    wire [1:0] base = load_records ? 2'd0 : fill_count;
-
+    // Taken records land behind the records already held.
+    genvar b;
+    genvar r;
     generate
         for (r = 0; r < 3; r = r + 1) begin : g_slot
             reg  [BANKS-1:0] source;
             reg  [141:0]     record;
-            wire             hold = ~load_records & (fill_count > r);
             integer          k;
 
             always @(*) begin
                 source = grant[r];
-                if (base == 2'd1)
+                if (fill_count == 2'd1)
                     source = (r >= 1) ? grant[(r+2)%3] : {BANKS{1'b0}};
-                if (base == 2'd2)
+                if (fill_count == 2'd2)
                     source = (r == 2) ? grant[0] : {BANKS{1'b0}};
+                if (fill_count == 2'd3)
+                    source = {BANKS{1'b0}};
             end
 
             always @(*) begin
@@ -211,8 +279,8 @@ module ftu_export #(
             end
 
             always @(posedge clk) begin
-                if (~hold)
-                    fill_slot[r] <= {|source, record[140:0]};
+                if (|source)
+                    fill_slot[r] <= {1'b1, record[140:0]};
             end
         end
     endgenerate
@@ -223,11 +291,8 @@ module ftu_export #(
             fill_timer <= 4'd0;
         end
         else begin
-            fill_count <= base + take_count;
-            if (load_records | (fill_count == 2'd0))
-                fill_timer <= {3'd0, take_count != 2'd0};
-            else if (fill_timer != 4'd15)
-                fill_timer <= fill_timer + 1'b1;
+            fill_count <= load_records ? 2'd0 : stay_count;
+            fill_timer <= next_timer;
         end
     end
 
@@ -236,8 +301,9 @@ module ftu_export #(
     // ------------------------------------------------------------------------
 
     fill_bound  : assert property (@(posedge clk) disable iff (rst) {1'b0, fill_count} + {1'b0, take_count} <= 3'd3);
+    land_apart  : assert property (@(posedge clk) disable iff (rst) take_count != 2'd0 |-> ~records_ready);
     take_valid  : assert property (@(posedge clk) disable iff (rst) (rec_ready & ~rec_valid) == {BANKS{1'b0}});
-    beat_held   : assert property (@(posedge clk) disable iff (rst) beat_valid & ~beat_ready |=> beat_valid & $stable(beat_data));
+    beat_held   : assert property (@(posedge clk) disable iff (rst) beat_valid & ~beat_ready |=> beat_valid);
     queue_bound : assert property (@(posedge clk) disable iff (rst) sample_count <= 3'd4);
 
     generate
