@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module ftu #(
-    parameter BANKS = 8
+    parameter BANKS = 4
 ) (
     input          desc_valid,
     output         desc_ready,
