@@ -485,8 +485,10 @@ module ftu_engine #(
             scan_wait <= scan_wait + 6'd1;
     end
 
-    wire scan_in_read  = (read_valid || capture_valid) && issue_scan;
-    wire scan_in_apply = (apply_valid && apply_scan) || (write_valid && write_scan);
+    wire scan_in_read    = (read_valid || capture_valid) && issue_scan;
+    wire scan_in_apply   = (apply_valid && apply_scan) || (write_valid && write_scan);
+    wire update_in_read  = (read_valid || capture_valid) && !issue_scan;
+    wire update_in_apply = (apply_valid && !apply_scan) || (write_valid && !write_scan);
 
     assign scan_ready = take_scan;
     assign scan_idle  = !take_scan && !scan_in_read && !scan_in_apply;
@@ -495,8 +497,10 @@ module ftu_engine #(
     // Status
     // ------------------------------------------------------------------------
 
+    // Scan operations are left out of idle, because a fast aging sweep keeps
+    // the pipeline busy and software would never see the traffic settled.
     assign queue_used = queue_count;
-    assign idle       = !queue_ready && !pipeline_busy;
+    assign idle       = !queue_ready && !update_in_read && !update_in_apply;
 
     // ------------------------------------------------------------------------
     // Assertions
