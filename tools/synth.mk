@@ -4,7 +4,7 @@
 
 BUILD     ?= build
 THREADS   ?= 8
-BANKS     ?= 8
+BANKS     ?=
 RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 SYNTH_DIR ?= $(BUILD)/synth
@@ -28,7 +28,7 @@ $(SYNTH_DIR)/inputs.sha: FORCE
 $(SYNTH_DIR)/ftu.v: $(SYNTH_DIR)/inputs.sha
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/ftu.sdc
 	gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl \
-	    $(SYNTH_DIR) $(BANKS) $(THREADS) $(SYNTH_SDC) $(RTL_FILES) \
+	    $(SYNTH_DIR) $(or $(BANKS),default) $(THREADS) $(SYNTH_SDC) $(RTL_FILES) \
 	    2> $(SYNTH_DIR)/synth.log || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E "FLOW-04[0-6]|PROOF-001" $(SYNTH_DIR)/synth.log
 	printf 'set constraints_dir %s\nsource $$constraints_dir/%s\n' \
@@ -53,7 +53,7 @@ EQ_LIBS    := $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ_$(vt)_SS_nldm_220123
 eqcheck: $(EQ_NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
-	gatesyn ref --top ftu -G BANKS=$(BANKS) --ignore-assertions --threads $(THREADS) \
+	gatesyn ref --top ftu $(if $(BANKS),-G BANKS=$(BANKS)) --ignore-assertions --threads $(THREADS) \
 	    $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
 	    --findings $(EQ_DIR)/in/ref.found -o $(EQ_DIR)/in/ref.v $(RTL_FILES) \
 	    2> $(EQ_DIR)/ref.log || { tail -20 $(EQ_DIR)/ref.log; exit 1; }

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 # gatesyn tools/synth.tcl OUT_DIR BANKS THREADS CONSTRAINTS RTL_FILES..
+# BANKS "default" keeps the top's own value.
 lassign $argv out_dir banks threads constraints
 set sources [lrange $argv 4 end]
 
@@ -38,7 +39,11 @@ set_dont_use {
 # Design
 # ----------------------------------------------------------------------------
 
-read_rtl -top ftu -parameter BANKS=$banks {*}$sources
+if {$banks eq "default"} {
+    read_rtl -top ftu {*}$sources
+} else {
+    read_rtl -top ftu -parameter BANKS=$banks {*}$sources
+}
 
 # The FIFOs' storage (8 words of 762 and 512 bits) is built from flops.
 set_memory_limit 8192
