@@ -1,0 +1,91 @@
+# ----------------------------------------------------------------------------
+# config.mk  Flow settings of the flat level ftu
+# ----------------------------------------------------------------------------
+
+FLOW_DIR    := $(abspath $(dir $(DESIGN_CONFIG)))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export PLATFORM    = asap7
+export DESIGN_NAME = ftu
+
+# ----------------------------------------------------------------------------
+# Netlist and constraints
+# ----------------------------------------------------------------------------
+
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/ftu.v
+export VERILOG_FILES       ?= $(SYNTH_NETLIST_FILES)
+export SDC_FILE            ?= $(PROJECT_DIR)/constraints/ftu_fast.sdc
+
+# ----------------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------------
+
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+
+export MACRO_NAME      = fakeram_256x128
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(MACRO_NAME).lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/$(MACRO_NAME).lib
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# M8 and M9 get resistance here, else the grid analysis stops.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Recorded from the synthesized netlist by outline.tcl, for cells and macros
+# filling 63% of a 3:2 core. The floorplan stops when the netlist has moved away.
+export CELL_AREA_RECORDED   = 13221.4
+export CORE_UTILIZATION_PCT = 63
+export CORE_ASPECT          = 1.5
+export DIE_AREA             = 0 0 194.346 290.520
+export CORE_AREA            = 0 0 194.346 290.520
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+export BANK_CHANNEL      = 2.5
+export CORRIDOR_MIN      = 16
+export M7_RESERVED       = 0.3333
+export MACRO_PLACE_HALO  = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export TAP_DISTANCE      = 25
+export ROW_MIN_WIDTH     = 14
+
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/outline.tcl
+export FOOTPRINT_TCL       = $(FLOW_DIR)/pin_place.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export TAPCELL_TCL         = $(FLOW_DIR)/tapcell.tcl
+export PRE_PDN_TCL         = $(FLOW_DIR)/m7_reserve.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_DIR)/supply_pins.tcl
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export GPL_TIMING_DRIVEN                  = 1
+export GPL_ROUTABILITY_DRIVEN             = 1
+export PLACE_DENSITY                      = 0.62
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+export SKIP_REPORT_METRICS                = 1
+
+# Scan chains are stitched by location once the cells have places.
+export POST_GLOBAL_PLACE_TCL ?= $(wildcard $(FLOW_DIR)/scan_stitch.tcl)

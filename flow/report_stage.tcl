@@ -1,0 +1,93 @@
+# ----------------------------------------------------------------------------
+# report_stage.tcl  Timing per clock, utilization and congestion of a stage
+# ----------------------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(STAGE).odb $::env(STAGE).sdc
+
+set report [open $::env(REPORTS_DIR)/$::env(STAGE)_summary.rpt w]
+puts $report "Stage $::env(STAGE)"
+
+# Utilization of the core by cells, taps and macros
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
+set cells 0
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {![$master isFiller]} {
+        set cell_area [expr {$cell_area + $area}]
+        incr cells
+    }
+}
+puts $report [format "  cells               %d" $cells]
+puts $report [format "  cell area           %.1f um2" $cell_area]
+puts $report [format "  utilization         %.1f%% (cells, taps and macros over the core)" \
+    [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+
+# Setup at the slow corner, per clock
+if {[string match "4_*" $::env(STAGE)] || [string match "5_*" $::env(STAGE)]} {
+    set_propagated_clock [all_clocks]
+}
+if {[string match "5_*" $::env(STAGE)]} {
+    estimate_parasitics -global_routing
+} else {
+    estimate_parasitics -placement
+}
+# Worst and total negative slack of each clock's path group
+proc report_clocks {report kind corner} {
+    puts $report [format "  %-5s at %-5s      WNS ps      TNS ps   failing" $kind $corner]
+    set delay [expr {$kind eq "setup" ? "max" : "min"}]
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        set failing [find_timing_paths -path_group $name -path_delay $delay -sort_by_slack \
+            -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 -corner $corner]
+        set worst [find_timing_paths -path_group $name -path_delay $delay -sort_by_slack \
+            -group_path_count 1 -corner $corner]
+        set tns 0.0
+        foreach path $failing {
+            set tns [expr {$tns + [get_property $path slack]}]
+        }
+        set wns [expr {[llength $worst] ? [format %.1f [get_property [lindex $worst 0] slack]] : "none"}]
+        puts $report [format "  %-18s %8s %11.1f %9d" $name $wns $tns [llength $failing]]
+    }
+    set worst [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count 1 -corner $corner]
+    if {[llength $worst]} {
+        set path [lindex $worst 0]
+        puts $report [format "  %-18s %8.1f   to %s" "all groups" [get_property $path slack] \
+            [get_full_name [get_property $path endpoint]]]
+    }
+}
+
+report_clocks $report setup slow
+if {[string match "4_*" $::env(STAGE)] || [string match "5_*" $::env(STAGE)]} {
+    report_clocks $report hold fast
+}
+report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded > $::env(REPORTS_DIR)/$::env(STAGE)_paths.rpt
+
+# Congestion from a global route
+if {[string match "3_*" $::env(STAGE)] || [string match "4_*" $::env(STAGE)]} {
+    source $::env(FASTROUTE_TCL)
+    set congestion_file $::env(REPORTS_DIR)/$::env(STAGE)_congestion.rpt
+    global_route -allow_congestion -congestion_report_file $congestion_file
+
+    # Overflow is the usage over capacity summed over the reported gcell edges
+    set edges 0
+    set overflow 0
+    set congestion_report [open $congestion_file]
+    while {[gets $congestion_report line] >= 0} {
+        if {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage]} {
+            incr edges
+            incr overflow [expr {$usage - $capacity}]
+        }
+    }
+    close $congestion_report
+    puts $report [format "  global route        %d gcell edges over the adjusted capacity, by %d tracks" $edges $overflow]
+}
+close $report
