@@ -43,3 +43,23 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Ports outside the specification's budgets
+# ----------------------------------------------------------------------------
+
+# Scan ports are timed in shift mode only, against a tester budget of a fifth
+# of the scan_clk period.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
+# Clocks, resets and static selects get the same driver and load as the buses.
+[[timing.port]]
+name    = "*"
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 4
