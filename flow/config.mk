@@ -89,3 +89,15 @@ export SKIP_REPORT_METRICS                = 1
 
 # Scan chains are stitched by location once the cells have places.
 export POST_GLOBAL_PLACE_TCL ?= $(wildcard $(FLOW_DIR)/scan_stitch.tcl)
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Every clock cell is LVT, and skew is bounded, else the tree builder spends
+# it on timing. Repair runs in the hook once the constraints see the tree.
+export CTS_ARGS               = -buf_list "BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L" \
+                                -root_buf BUFx16f_ASAP7_75t_L -max_skew 50
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 5
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl

@@ -31,7 +31,25 @@ puts $report [format "  cell area           %.1f um2" $cell_area]
 puts $report [format "  utilization         %.1f%% (cells, taps and macros over the core)" \
     [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 
-# Setup at the slow corner, per clock
+# Congestion from a global route
+source $::env(FASTROUTE_TCL)
+set congestion_file $::env(REPORTS_DIR)/$::env(STAGE)_congestion.rpt
+global_route -allow_congestion -congestion_report_file $congestion_file
+
+# Overflow is the usage over capacity summed over the reported gcell edges
+set edges 0
+set overflow 0
+set congestion_report [open $congestion_file]
+while {[gets $congestion_report line] >= 0} {
+    if {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage]} {
+        incr edges
+        incr overflow [expr {$usage - $capacity}]
+    }
+}
+close $congestion_report
+puts $report [format "  global route        %d gcell edges over the adjusted capacity, by %d tracks" $edges $overflow]
+
+# Propagated clocks behind the tree, wires from the global route
 if {[string match "4_*" $::env(STAGE)] || [string match "5_*" $::env(STAGE)]} {
     set_propagated_clock [all_clocks]
 }
@@ -40,6 +58,7 @@ if {[string match "5_*" $::env(STAGE)]} {
 } else {
     estimate_parasitics -placement
 }
+
 # Worst and total negative slack of each clock's path group
 proc report_clocks {report kind corner} {
     puts $report [format "  %-5s at %-5s      WNS ps      TNS ps   failing" $kind $corner]
@@ -65,29 +84,13 @@ proc report_clocks {report kind corner} {
     }
 }
 
+# Setup at the slow corner, hold at the fast one once the tree stands
 report_clocks $report setup slow
 if {[string match "4_*" $::env(STAGE)] || [string match "5_*" $::env(STAGE)]} {
     report_clocks $report hold fast
 }
-report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded > $::env(REPORTS_DIR)/$::env(STAGE)_paths.rpt
 
-# Congestion from a global route
-if {[string match "3_*" $::env(STAGE)] || [string match "4_*" $::env(STAGE)]} {
-    source $::env(FASTROUTE_TCL)
-    set congestion_file $::env(REPORTS_DIR)/$::env(STAGE)_congestion.rpt
-    global_route -allow_congestion -congestion_report_file $congestion_file
+report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded \
+    > $::env(REPORTS_DIR)/$::env(STAGE)_paths.rpt
 
-    # Overflow is the usage over capacity summed over the reported gcell edges
-    set edges 0
-    set overflow 0
-    set congestion_report [open $congestion_file]
-    while {[gets $congestion_report line] >= 0} {
-        if {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage]} {
-            incr edges
-            incr overflow [expr {$usage - $capacity}]
-        }
-    }
-    close $congestion_report
-    puts $report [format "  global route        %d gcell edges over the adjusted capacity, by %d tracks" $edges $overflow]
-}
 close $report

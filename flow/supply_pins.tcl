@@ -4,9 +4,11 @@
 
 # The grid builder also makes pin shapes where rails and straps meet the die
 # edge, which the top would read as supply pins on M1 to M8. Each supply pin
-# is built again from its M9 shapes.
+# is built again from its M9 shapes, cut to the die, which the straps overrun
+# by a few nanometres.
 set block [ord::get_db_block]
-set m9 [[[ord::get_db] getTech] findLayer M9]
+set die   [$block getDieArea]
+set m9    [[[ord::get_db] getTech] findLayer M9]
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] ni {POWER GROUND}} {
         continue
@@ -16,7 +18,8 @@ foreach bterm [$block getBTerms] {
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
             if {[$box getTechLayer] eq $m9} {
-                lappend kept [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                lappend kept [list [expr {max([$box xMin], [$die xMin])}] [expr {max([$box yMin], [$die yMin])}] \
+                    [expr {min([$box xMax], [$die xMax])}] [expr {min([$box yMax], [$die yMax])}]]
             } else {
                 incr dropped
             }
