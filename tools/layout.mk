@@ -39,7 +39,7 @@ LAYOUT_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # A new netlist or constraint set starts the flow from the top. New flow
 # scripts start it from the floorplan.
 STAMP_layout_netlist := $(LAYOUT_NETLIST) $(wildcard $(dir $(LAYOUT_SDC))*.sdc)
-STAMP_layout_flow    := $(wildcard flow/*.tcl flow/*.mk)
+STAMP_layout_flow    := $(filter-out flow/report_stage.tcl flow/write_def.tcl,$(wildcard flow/*.tcl flow/*.mk))
 
 $(BUILD)/stamps/layout_netlist.sha: $(LAYOUT_NETLIST)
 
