@@ -59,7 +59,7 @@ export MACRO_ROWS_HALO_Y = 1
 export TAP_DISTANCE      = 25
 export ROW_MIN_WIDTH     = 14
 
-export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/outline.tcl
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan_pre.tcl
 export FOOTPRINT_TCL       = $(FLOW_DIR)/pin_place.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
@@ -87,17 +87,22 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export SKIP_REPORT_METRICS                = 1
 
-# Scan chains are stitched by location once the cells have places.
-export POST_GLOBAL_PLACE_TCL ?= $(wildcard $(FLOW_DIR)/scan_stitch.tcl)
+# The clock muxes are fixed at their pins before the placer runs, and the
+# scan chains are stitched by location once the cells have places.
+export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/clock_root.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# Every clock cell is LVT, and skew is bounded, else the tree builder spends
-# it on timing. Repair runs in the hook once the constraints see the tree.
-export CTS_ARGS               = -buf_list "BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L" \
-                                -root_buf BUFx16f_ASAP7_75t_L -max_skew 50
+# Every clock cell is SLVT, and skew is bounded, else the tree builder
+# spends it on timing. In LVT the tree alone took about 300 ps at SS, and
+# the pll_a insertion passed 380 ps. Repair runs in the hook once the
+# constraints see the tree.
+export CTS_ARGS               = -buf_list "BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL" \
+                                -root_buf BUFx16f_ASAP7_75t_SL -max_skew 50
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 5
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl

@@ -1,5 +1,284 @@
 # ----------------------------------------------------------------------------
-# cts_post.tcl  Timing repair behind the built clock tree
+# cts_post.tcl  Clock roots, SRAM clocks and repair behind the tree
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Clock ports
+# ----------------------------------------------------------------------------
+
+# The tree builder puts a root buffer on every clock port. The muxes stand
+# at their pins, so each port drives its few loads straight and the buffer
+# would only lengthen the legs from pll_a and pll_b to the first mux. The
+# mux cells are dont_touch, which also bars moving their pins, so that is
+# lifted for the move alone.
+proc port_buffers {net} {
+    set buffers {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$inst isDoNotTouch] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+            lappend buffers $inst
+        }
+    }
+    return $buffers
+}
+
+set removed 0
+foreach port {pll_a pll_b scan_clk clk_io clk_reg} {
+    set net [$block findNet $port]
+    for {set round 0} {$round < 8 && [llength [port_buffers $net]]} {incr round} {
+        foreach buffer [port_buffers $net] {
+            set out [[$buffer findITerm Y] getNet]
+            set loads {}
+            foreach iterm [$out getITerms] {
+                if {[$iterm getInst] ne $buffer} {
+                    lappend loads $iterm
+                }
+            }
+            foreach iterm $loads {
+                set inst [$iterm getInst]
+                set kept [$inst isDoNotTouch]
+                $inst setDoNotTouch 0
+                $iterm disconnect
+                $iterm connect $net
+                $inst setDoNotTouch $kept
+            }
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $out
+            incr removed
+        }
+    }
+}
+puts "CTS post: $removed root buffers taken off the clock ports"
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# SRAM clocks
+# ----------------------------------------------------------------------------
+
+# Each SRAM gets a buffer at its clock pin, fed from the net of the free
+# (ungated) core tree whose arrival puts the pin about 30 ps ahead of its
+# engine's registers. That closes the SRAM's input hold with few delay cells
+# and gives the read data the same time back.
+set sram_lead      30.0
+set sram_buffer    BUFx8_ASAP7_75t_SL
+set buffer_delay   28.0
+set wire_ps_per_um 0.10
+set reach_um       90.0
+set trials         5
+
+proc sta_name {odb_name} {
+    return [string map {\\ {}} $odb_name]
+}
+
+proc pin_arrival {name} {
+    return [get_property [get_pins $name] arrival_max_rise]
+}
+
+proc iterm_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Nets of the free core tree, from the scan mux output down through the
+# tree's buffers, with the arrival at each driver
+set root_inst [$block findInst u_clocking.u_scan_mux.u_out]
+set queue [list [[$root_inst findITerm Y] getNet]]
+set candidates {}
+while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    set driver_inst [$driver getInst]
+    lassign [iterm_centre $driver] x y
+    lappend candidates [list $net $x $y \
+        [pin_arrival [sta_name [$driver_inst getName]]/[[$driver getMTerm] getName]]]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+            lappend queue [[$inst findITerm Y] getNet]
+        }
+    }
+}
+
+# Mean arrival at each engine's registers
+proc engine_arrival {bank} {
+    set sum 0.0
+    set count 0
+    foreach pin [get_pins -quiet "g_bank\[$bank\].u_engine.*/CLK"] {
+        if {[get_property $pin is_register_clock]} {
+            set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        error "cts_post: engine $bank has no registers"
+    }
+    return [expr {$sum / $count}]
+}
+
+# Candidates ranked by how near their arrival, plus the buffer's delay and
+# the wire's, comes to the target
+proc rank_nets {candidates x y target offset reach wire dbu} {
+    set ranked {}
+    foreach candidate $candidates {
+        lassign $candidate net cx cy arrival
+        set distance [expr {(abs($cx - $x) + abs($cy - $y)) / double($dbu)}]
+        if {$distance <= $reach} {
+            lappend ranked [list [expr {abs($arrival + $offset + $wire * $distance - $target)}] [lindex $candidate 0]]
+        }
+    }
+    if {[llength $ranked] == 0} {
+        error "cts_post: no free tree net within $reach um"
+    }
+    return [lmap item [lsort -real -index 0 $ranked] {lindex $item 1}]
+}
+
+set hung {}
+set die_middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
+foreach pin $::sram_clock_pins {
+    lassign $pin sram_name clock_net_name
+    set sram [$block findInst $sram_name]
+    if {![regexp {g_bank\\?\[(\d+)\\?\]} $sram_name -> bank]} {
+        error "cts_post: $sram_name belongs to no bank"
+    }
+    if {![info exists engine_mean($bank)]} {
+        set engine_mean($bank) [engine_arrival $bank]
+    }
+    set target [expr {$engine_mean($bank) - $sram_lead}]
+
+    # Buffer just off the macro's inner end, by its clock pin
+    set clock_iterm [$sram findITerm clk]
+    lassign [iterm_centre $clock_iterm] pin_x pin_y
+    set box [$sram getBBox]
+    if {[$box yMin] > $die_middle} {
+        set buffer_y [expr {[$box yMin] - 2 * $dbu}]
+    } else {
+        set buffer_y [expr {[$box yMax] + 2 * $dbu}]
+    }
+    set ranked [rank_nets $candidates $pin_x $buffer_y $target $buffer_delay $reach_um $wire_ps_per_um $dbu]
+    $clock_iterm connect [lindex $ranked 0]
+    set buffer [insert_buffer -buffer_cell $sram_buffer -load_pins [get_pins [sta_name $sram_name]/clk] \
+        -buffer_name sram_clock_buffer -net_name sram_clock \
+        -location [list [expr {$pin_x / double($dbu)}] [expr {$buffer_y / double($dbu)}]]]
+
+    # The buffer's delay as timed on the first net ranks the nets again. The
+    # nets ranked first are then tried in turn, each timed with the buffer
+    # on it, and the one nearest the target is kept.
+    set input [[$block findInst [get_full_name $buffer]] findITerm A]
+    foreach candidate $candidates {
+        if {[lindex $candidate 0] eq [lindex $ranked 0]} {
+            lassign $candidate net x y arrival
+            set distance [expr {(abs($x - $pin_x) + abs($y - $buffer_y)) / double($dbu)}]
+            set offset [expr {[pin_arrival [sta_name $sram_name]/clk] - $arrival - $wire_ps_per_um * $distance}]
+        }
+    }
+    set ranked [rank_nets $candidates $pin_x $buffer_y $target $offset $reach_um $wire_ps_per_um $dbu]
+    set best ""
+    foreach net [lrange $ranked 0 $trials] {
+        $input disconnect
+        $input connect $net
+        set miss [expr {abs([pin_arrival [sta_name $sram_name]/clk] - $target)}]
+        if {$best eq "" || $miss < [lindex $best 0]} {
+            set best [list $miss $net]
+        }
+    }
+    $input disconnect
+    $input connect [lindex $best 1]
+    lappend hung [list $sram_name $bank [lindex $best 0]]
+}
+
+# Report of what the SRAMs got
+estimate_parasitics -placement
+puts [format "CTS post: %-52s %8s %8s %8s %8s" "SRAM" engine SRAM lead trial]
+foreach item $hung {
+    lassign $item sram_name bank trial
+    set arrival [pin_arrival [sta_name $sram_name]/clk]
+    puts [format "CTS post: %-52s %8.1f %8.1f %8.1f %8.1f" [sta_name $sram_name] $engine_mean($bank) $arrival \
+        [expr {$engine_mean($bank) - $arrival}] $trial]
+}
+
+# ----------------------------------------------------------------------------
+# Scan clock legs
+# ----------------------------------------------------------------------------
+
+# In shift mode scan_clk reaches all three trees, and the io and reg trees
+# are far shorter than the core tree behind two muxes. Each of their
+# scan_clk legs gets a chain of LVT buffers, so that the mean arrival of its
+# registers meets that of the core registers. The arrivals come from the
+# functional clocks, whose trees below the muxes scan_clk shares: the core
+# tree as pll_a reaches it, less pll_a's way into the scan mux, plus
+# scan_clk's way into its other leg.
+set leg_buffer BUFx2_ASAP7_75t_L
+
+proc tree_mean {tree_root} {
+    set net [[[ord::get_db_block] findInst $tree_root] findITerm Y]
+    set sum 0.0
+    set count 0
+    set queue [list [$net getNet]]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[regexp {^(BUF|ICG)} [$master getName]]} {
+                set output [expr {[regexp {^ICG} [$master getName]] ? "GCLK" : "Y"}]
+                lappend queue [[$inst findITerm $output] getNet]
+            } elseif {[$master isBlock] || [regexp {^(SDF|DFF)} [$master getName]]} {
+                set sum [expr {$sum + [pin_arrival [sta_name [$inst getName]]/[[$iterm getMTerm] getName]]}]
+                incr count
+            }
+        }
+    }
+    return [expr {$sum / $count}]
+}
+
+set scan_entry [expr {[pin_arrival u_clocking.u_scan_mux.u_leg1_gate/CLK] - [pin_arrival u_clocking.u_scan_mux.u_leg0_gate/CLK]}]
+set core_scan  [expr {[tree_mean u_clocking.u_scan_mux.u_out] + $scan_entry}]
+
+set leg_buffers {}
+foreach mux {u_clocking.u_io_mux u_clocking.u_reg_mux} {
+    set mux_inst [$block findInst $mux.u_mux]
+    set tree_scan [expr {[tree_mean $mux.u_mux] - [pin_arrival $mux.u_mux/A1] \
+        + [pin_arrival u_clocking.u_scan_mux.u_leg1_gate/CLK]}]
+    set needed [expr {$core_scan - $tree_scan}]
+    set start  [pin_arrival u_clocking.u_scan_mux.u_leg1_gate/CLK]
+    lassign [$mux_inst getLocation] x y
+    set added 0.0
+    set count 0
+    while {$count < 24} {
+        $mux_inst setDoNotTouch 0
+        set buffer [insert_buffer -buffer_cell $leg_buffer -load_pins [get_pins $mux.u_mux/B1] \
+            -buffer_name scan_leg_delay -net_name scan_leg \
+            -location [list [expr {$x / double($dbu)}] [expr {($y + 1000) / double($dbu)}]]]
+        $mux_inst setDoNotTouch 1
+        [$block findInst [get_full_name $buffer]] setDoNotTouch 1
+        lappend leg_buffers $buffer
+        incr count
+        set last [expr {[pin_arrival [get_full_name $buffer]/Y] - $start}]
+        if {$last >= $needed - ($last - $added) / 2} {
+            set added $last
+            break
+        }
+        set added $last
+    }
+    puts [format "CTS post: scan_clk leg of %-22s %2d buffers, %5.1f ps for %5.1f ps" $mux $count $added $needed]
+}
+
+# ----------------------------------------------------------------------------
+# Timing repair
 # ----------------------------------------------------------------------------
 
 # The constraints are read again with the tree built, so that the clocks are
