@@ -16,8 +16,20 @@ set pll_b_bit_bound 1125.0
 
 # Resets assert through the synchronizers' clear pins and release through
 # their flops; in scan mode they drive the synchronous resets straight.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_io_n rst_reg_n}]
-set_false_path -hold -from [get_ports {rst_core_n rst_io_n rst_reg_n}]
+set reset_ports [get_ports {rst_core_n rst_io_n rst_reg_n}]
+set_max_delay $core_period -ignore_clock_latency -from $reset_ports
+set_false_path -hold -from $reset_ports
+
+# A reset also pulls desc_ready, exp_valid and reg_ack low through their
+# output gates, and the receiver samples them on its own clock. Reset paths
+# that a port clock captures, at a register or at a port through its output
+# delay, are bounded by one period of that clock, so the receiver sees the
+# reset at the latest on its edge one period after the assertion. In shift
+# and capture the port clocks are the core clock, whose bound stands above.
+if {$io_clock ne $core_clock} {
+    set_max_delay [get_property [get_clocks $io_clock] period] -ignore_clock_latency -from $reset_ports -to [get_clocks $io_clock]
+    set_max_delay [get_property [get_clocks $reg_clock] period] -ignore_clock_latency -from $reset_ports -to [get_clocks $reg_clock]
+}
 
 # clk_sel is static and only the PLL mux's leg synchronizers sample it
 set_max_delay $pll_a_bit_bound -ignore_clock_latency -from [get_ports clk_sel]
@@ -35,7 +47,12 @@ set_max_delay $pll_a_bit_bound -ignore_clock_latency -from $mux_legs_on -to $mux
 set_false_path -hold -from $mux_legs_on -to $mux_legs_sync
 
 # Clock status from the PLL mux's pll_b leg, whose flops run on pll_b in
-# every mode. In slow mode the core runs on pll_b too, but the leg's flop sits
-# ahead of the mux and the tree, and its state is synchronized all the same.
+# every mode, into a two-flop synchronizer on the core clock. In slow mode
+# both ends run on pll_b, the launch ahead of the tree, so the hold check
+# falls inside one clock. It is cut because a hold miss only lets the first
+# stage take the new state one edge early or go metastable, which the second
+# stage resolves as in fast mode, and the bit is a status level that changes
+# only in a switch. scripts/measure/status_sync.tcl checks on the layout that
+# the first stage drives the second alone.
 set_max_delay $pll_b_bit_bound -ignore_clock_latency -from [get_pins u_clocking.u_pll_mux.u_leg1_on/CLK] -to [get_pins u_regs.u_clock_sync.stage1*/D]
 set_false_path -hold -from [get_pins u_clocking.u_pll_mux.u_leg1_on/CLK] -to [get_pins u_regs.u_clock_sync.stage1*/D]
