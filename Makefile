@@ -30,6 +30,8 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('des
 include tools/sim.mk
 include tools/synth.mk
 include tools/layout.mk
+include tools/gatesim.mk
+include mk/measure.mk
 
 # ----------------------------------------------------------------------------
 # Landing checks
