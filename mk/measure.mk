@@ -1,0 +1,106 @@
+# ----------------------------------------------------------------------------
+# measure.mk  Own measurements of a layout against the targets
+# ----------------------------------------------------------------------------
+
+BUILD ?= build
+
+MEASURE_DEF      ?= $(BUILD)/flow/final/ftu.def
+MEASURE_OPENROAD ?= openroad
+MEASURE_THREADS  ?= 4
+MEASURE_JOBS     ?= 4
+
+MEASURE_WORK     := $(BUILD)/measure/$(basename $(notdir $(MEASURE_DEF)))
+MEASURE_SCRIPTS  := scripts/measure
+
+MEASURE_MODES    := fast slow shift
+MEASURE_CORNERS  := slow fast
+MEASURE_TABLES   := $(foreach mode,$(MEASURE_MODES),$(foreach corner,$(MEASURE_CORNERS),$(mode)_$(corner)))
+
+MEASURE_CLOCK    := insertion insertion_match skew clock_slew pulse_shift
+MEASURE_LAYOUT   := vt_share utilization m7_reserve pins
+MEASURE_TIMING   := capture_hold status_sync
+MEASURE_RESULTS  := $(MEASURE_CLOCK) $(MEASURE_LAYOUT) $(MEASURE_TIMING)
+
+# Every step leaves its log and exit code and lets the others run, so that
+# the summary shows each result. A step that cannot read its input ends
+# with exit code 2 and no result line, and the summary fails on it.
+define measure_step
+	@mkdir -p $(@D)
+	@echo "measure: $(notdir $(basename $@))"
+	@$(1) > $@ 2>&1; echo $$? > $(basename $@).rc
+endef
+
+MEASURE_RUN = $(MEASURE_OPENROAD) -threads $(MEASURE_THREADS) -exit -no_init
+
+# ----------------------------------------------------------------------------
+# Parasitics and clock tables
+# ----------------------------------------------------------------------------
+
+$(MEASURE_WORK)/parasitics.log:
+	$(call measure_step,MEASURE_DEF=$(MEASURE_DEF) MEASURE_CORNERS=slow MEASURE_SPEF_DIR=$(MEASURE_WORK)/spef \
+	    $(MEASURE_RUN) $(MEASURE_SCRIPTS)/parasitics.tcl)
+
+$(MEASURE_WORK)/table_%.log: $(MEASURE_WORK)/parasitics.log
+	$(call measure_step,MEASURE_DEF=$(MEASURE_DEF) MEASURE_MODE=$(word 1,$(subst _, ,$*)) \
+	    MEASURE_CORNERS=$(word 2,$(subst _, ,$*)) MEASURE_SPEF_DIR=$(MEASURE_WORK)/spef \
+	    CLOCK_TABLE=$(MEASURE_WORK)/clock/$*.tsv $(MEASURE_RUN) $(MEASURE_SCRIPTS)/clock_tree.tcl)
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+$(addprefix $(MEASURE_WORK)/result_,$(addsuffix .log,$(MEASURE_CLOCK))): \
+        $(MEASURE_WORK)/result_%.log: $(foreach table,$(MEASURE_TABLES),$(MEASURE_WORK)/table_$(table).log)
+	$(call measure_step,CLOCK_DIR=$(MEASURE_WORK)/clock tclsh $(MEASURE_SCRIPTS)/$*.tcl)
+
+$(addprefix $(MEASURE_WORK)/result_,$(addsuffix .log,$(MEASURE_LAYOUT))): \
+        $(MEASURE_WORK)/result_%.log:
+	$(call measure_step,MEASURE_DEF=$(MEASURE_DEF) MEASURE_CORNERS=slow $(MEASURE_RUN) $(MEASURE_SCRIPTS)/$*.tcl)
+
+$(MEASURE_WORK)/result_capture_hold.log: $(MEASURE_WORK)/parasitics.log
+	$(call measure_step,MEASURE_DEF=$(MEASURE_DEF) MEASURE_MODE=capture MEASURE_SPEF_DIR=$(MEASURE_WORK)/spef \
+	    $(MEASURE_RUN) $(MEASURE_SCRIPTS)/capture_hold.tcl)
+
+$(MEASURE_WORK)/result_status_sync.log:
+	$(call measure_step,MEASURE_DEF=$(MEASURE_DEF) MEASURE_MODE=slow MEASURE_CORNERS=slow \
+	    $(MEASURE_RUN) $(MEASURE_SCRIPTS)/status_sync.tcl)
+
+measure-run: $(foreach result,$(MEASURE_RESULTS),$(MEASURE_WORK)/result_$(result).log)
+
+# ----------------------------------------------------------------------------
+# Summary
+# ----------------------------------------------------------------------------
+
+# Each run starts afresh, so no result outlives a changed layout.
+measure:
+	@test -r $(MEASURE_DEF) || { echo "measure: cannot read $(MEASURE_DEF)"; exit 2; }
+	rm -rf $(MEASURE_WORK)
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j$(MEASURE_JOBS) \
+	    MEASURE_DEF=$(MEASURE_DEF) measure-run
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) MEASURE_DEF=$(MEASURE_DEF) measure-summary
+
+measure-summary:
+	@echo "Measurements of $(MEASURE_DEF)"
+	@printf '  %-22s %10s %-6s %-12s %s\n' measurement value unit limit verdict
+	@failed=0; \
+	for step in $(MEASURE_WORK)/parasitics $(foreach table,$(MEASURE_TABLES),$(MEASURE_WORK)/table_$(table)); do \
+	    if [ "$$(cat $$step.rc 2>/dev/null)" != 0 ]; then \
+	        failed=1; \
+	        printf '  %-22s %s\n' $$(basename $$step) "ERROR: $$(grep -h MEASURE-ERROR $$step.log 2>/dev/null | head -1)"; \
+	    fi; \
+	done; \
+	for result in $(MEASURE_RESULTS); do \
+	    log=$(MEASURE_WORK)/result_$$result.log; \
+	    line=$$(grep -h '^MEASURE ' $$log 2>/dev/null | head -1); \
+	    if [ -z "$$line" ]; then \
+	        failed=1; \
+	        printf '  %-22s %s\n' $$result "ERROR: $$(grep -h MEASURE-ERROR $$log 2>/dev/null | head -1)"; \
+	        continue; \
+	    fi; \
+	    set -- $$line; \
+	    printf '  %-22s %10s %-6s %-12s %s\n' $$2 $$3 $$4 $$5 $$6; \
+	    if [ "$$6" != PASS ] || [ "$$(cat $(MEASURE_WORK)/result_$$result.rc)" != 0 ]; then failed=1; fi; \
+	done; \
+	if [ $$failed = 0 ]; then echo "MEASURE PASS"; else echo "MEASURE FAIL"; exit 1; fi
+
+.PHONY: measure measure-run measure-summary
