@@ -44,7 +44,7 @@ foreach mode {fast slow shift} {
         set pins 0
         foreach pin [dict get $table pins] {
             lassign $pin clock kind name rise fall rise_slew fall_slew
-            if {$kind eq "source"} {
+            if {$kind in {source entry}} {
                 continue
             }
             incr pins

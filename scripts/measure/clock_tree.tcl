@@ -36,6 +36,23 @@ proc has_clock {pin} {
     return [expr {[llength [get_property $pin clocks]] > 0}]
 }
 
+# Measurements count from the pin. The constraints' driving cell stands for
+# the chip's driver, whose delay and rise and fall difference arrive at the
+# port's loads, so the load that the clock reaches first is the reference. A
+# clock that the mode holds off at its first cell has none.
+proc port_entry {loads} {
+    set entry ""
+    foreach load $loads {
+        if {![has_clock $load]} {
+            continue
+        }
+        if {$entry eq "" || [get_property $load arrival_max_rise] < [get_property $entry arrival_max_rise]} {
+            set entry $load
+        }
+    }
+    return $entry
+}
+
 # From each clock port forward through every cell whose output carries a
 # clock; a register or SRAM clock pin whose cell passes no clock on is a sink.
 # Pins held constant by the mode carry no clock and end the walk.
@@ -60,7 +77,11 @@ foreach clock [all_clocks] {
         if {$net eq "" || $net eq "NULL"} {
             measure_abort "clock pin [get_full_name $driver] drives no net"
         }
-        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+        if {$driver eq $source && [port_entry $loads] ne ""} {
+            lappend rows [list $clock_name entry [port_entry $loads]]
+        }
+        foreach load $loads {
             if {![has_clock $load]} {
                 continue
             }

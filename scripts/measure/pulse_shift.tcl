@@ -8,24 +8,19 @@ set limit 0.3
 
 # Each cell stretches or shortens the high phase by its fall delay minus its
 # rise delay. The sum from the PLL pin to a mux output is the fall arrival
-# minus the rise arrival there, less the same at the pin; the half period
-# of the falling edge cancels.
+# minus the rise arrival there, less the same at the clock's entry behind the
+# pin; the half period of the falling edge cancels.
 set worst 0.0
 foreach corner $corners {
     foreach {mode clock} {fast pll_a slow pll_b} {
         set table [read_clock_table $mode $corner]
+        lassign [entry_arrivals $table $clock] entry_rise entry_fall
         set arrival [dict create]
         foreach pin [dict get $table pins] {
             lassign $pin pin_clock kind name rise fall
             if {$pin_clock eq $clock} {
                 dict set arrival $name [list $rise $fall]
-                if {$kind eq "source"} {
-                    set source [list $rise $fall]
-                }
             }
-        }
-        if {![info exists source]} {
-            measure_abort "$mode at $corner_name($corner): no source pin for $clock"
         }
         if {[llength [dict get $table mux_outputs]] != 2} {
             measure_abort "$mode at $corner_name($corner): the table names [llength [dict get $table mux_outputs]] mux outputs, not 2"
@@ -36,13 +31,12 @@ foreach corner $corners {
                 measure_abort "$mode at $corner_name($corner): $clock does not reach the $mux output $name"
             }
             lassign [dict get $arrival $name] rise fall
-            set shift [expr {($fall - [lindex $source 1]) - ($rise - [lindex $source 0])}]
+            set shift [expr {($fall - $entry_fall) - ($rise - $entry_rise)}]
             puts [format "  %-3s %-6s to %-8s %-36s rise %7s fall %7s ps   shift %6.2f ps" \
-                $corner_name($corner) $clock $mux $name [ps [expr {$rise - [lindex $source 0]}]] \
-                [ps [expr {$fall - [lindex $source 1]}]] $shift]
+                $corner_name($corner) $clock $mux $name [ps [expr {$rise - $entry_rise}]] \
+                [ps [expr {$fall - $entry_fall}]] $shift]
             set worst [expr {max($worst, abs($shift))}]
         }
-        unset source
     }
 }
 

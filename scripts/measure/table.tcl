@@ -67,7 +67,7 @@ proc read_clock_table {mode corner} {
                         measure_abort "$file:$number: '$value' is no number"
                     }
                 }
-                if {[lindex $fields 2] ni {source tree sink mux_flop}} {
+                if {[lindex $fields 2] ni {source entry tree sink mux_flop}} {
                     measure_abort "$file:$number: unknown pin kind [lindex $fields 2]"
                 }
                 dict lappend table pins [lrange $fields 1 end]
@@ -92,23 +92,30 @@ proc read_clock_table {mode corner} {
     return $table
 }
 
-# Rise arrivals of one clock's sinks, by pin name, counted from its source pin
+# Rise and fall arrivals at a clock's entry, the first cell input behind the
+# pin, where the driver's delay ends
+proc entry_arrivals {table clock} {
+    foreach pin [dict get $table pins] {
+        lassign $pin pin_clock kind name rise fall
+        if {$pin_clock eq $clock && $kind eq "entry"} {
+            return [list $rise $fall]
+        }
+    }
+    measure_abort "[dict get $table mode] [dict get $table corner]: no entry pin for $clock"
+}
+
+# Rise arrivals of one clock's sinks, by pin name, counted from the pin
 proc sink_insertions {table clock} {
-    set origin ""
+    set origin [lindex [entry_arrivals $table $clock] 0]
     set insertions [dict create]
     foreach pin [dict get $table pins] {
         lassign $pin pin_clock kind name rise
         if {$pin_clock ne $clock} {
             continue
         }
-        if {$kind eq "source"} {
-            set origin $rise
-        } elseif {$kind eq "sink"} {
+        if {$kind eq "sink"} {
             dict set insertions $name $rise
         }
-    }
-    if {$origin eq ""} {
-        measure_abort "[dict get $table mode] [dict get $table corner]: no source pin for $clock"
     }
     if {[dict size $insertions] == 0} {
         measure_abort "[dict get $table mode] [dict get $table corner]: $clock reaches no sink"
