@@ -98,11 +98,20 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 # Every clock cell is SLVT, and skew is bounded, else the tree builder
 # spends it on timing. In LVT the tree alone took about 300 ps at SS, and
-# the pll_a insertion passed 380 ps. Repair runs in the hook once the
-# constraints see the tree.
-export CTS_ARGS               = -buf_list "BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL" \
+# the pll_a insertion passed 380 ps. BUFx4 is left out: on routed wires one
+# in the trunk drove 24 fF at a slew of 72 ps and spread the core tree to
+# 85 ps. Repair runs in the hook once the constraints see the tree.
+export CTS_ARGS               = -buf_list "BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL" \
                                 -root_buf BUFx16f_ASAP7_75t_SL -max_skew 50
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 5
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Signals route on M2 to M7, M1 serves pin access, and the reserved M7
+# stripes stay obstructions. Timing is repaired once more on the routed wires.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_post.tcl

@@ -7,52 +7,81 @@ set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
-# Clock ports
+# Mux clock inputs
 # ----------------------------------------------------------------------------
 
-# The tree builder puts a root buffer on every clock port. The muxes stand
-# at their pins, so each port drives its few loads straight and the buffer
-# would only lengthen the legs from pll_a and pll_b to the first mux. The
-# mux cells are dont_touch, which also bars moving their pins, so that is
-# lifted for the move alone.
-proc port_buffers {net} {
-    set buffers {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![$inst isDoNotTouch] && [regexp {^BUF} [[$inst getMaster] getName]]} {
-            lappend buffers $inst
+# The tree builder puts a root buffer on every clock port, and balances the
+# mux flops against the registers with chains of a dozen buffers on their
+# clocks. The muxes stand at their pins, so each mux cell takes its clock
+# straight from the port or the mux before it, and the buffers that drive
+# nothing then go. The mux cells are dont_touch, which also bars moving their
+# pins, so that is lifted for the move alone; the scan_clk leg delays built
+# below are dont_touch and stay.
+proc unbuffered_net {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            return $net
+        }
+        set inst [$driver getInst]
+        if {[$inst isDoNotTouch] || ![regexp {^BUF} [[$inst getMaster] getName]]} {
+            return $net
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return $net
+}
+
+set moved 0
+foreach inst [$block getInsts] {
+    if {![regexp {^u_clocking\.u_(pll|scan|io|reg)_mux\.u_} [$inst getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni {CLK A1 B1} || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set source [unbuffered_net [$iterm getNet]]
+        if {$source ne [$iterm getNet]} {
+            $inst setDoNotTouch 0
+            $iterm disconnect
+            $iterm connect $source
+            $inst setDoNotTouch 1
+            incr moved
         }
     }
-    return $buffers
 }
 
 set removed 0
-foreach port {pll_a pll_b scan_clk clk_io clk_reg} {
-    set net [$block findNet $port]
-    for {set round 0} {$round < 8 && [llength [port_buffers $net]]} {incr round} {
-        foreach buffer [port_buffers $net] {
-            set out [[$buffer findITerm Y] getNet]
-            set loads {}
-            foreach iterm [$out getITerms] {
-                if {[$iterm getInst] ne $buffer} {
-                    lappend loads $iterm
-                }
-            }
-            foreach iterm $loads {
-                set inst [$iterm getInst]
-                set kept [$inst isDoNotTouch]
-                $inst setDoNotTouch 0
-                $iterm disconnect
-                $iterm connect $net
-                $inst setDoNotTouch $kept
-            }
-            odb::dbInst_destroy $buffer
-            odb::dbNet_destroy $out
-            incr removed
+for {set round 0} {$round < 64} {incr round} {
+    set idle {}
+    foreach inst [$block getInsts] {
+        if {[$inst isDoNotTouch] || ![regexp {^BUF} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set out [[$inst findITerm Y] getNet]
+        if {$out eq "NULL" || [llength [$out getITerms]] + [llength [$out getBTerms]] == 1} {
+            lappend idle $inst
         }
     }
+    if {[llength $idle] == 0} {
+        break
+    }
+    foreach inst $idle {
+        set out [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        if {$out ne "NULL"} {
+            odb::dbNet_destroy $out
+        }
+        incr removed
+    }
 }
-puts "CTS post: $removed root buffers taken off the clock ports"
+puts "CTS post: $moved mux clock pins take their clock straight, $removed buffers removed"
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -172,7 +201,8 @@ foreach pin $::sram_clock_pins {
 
     # The buffer's delay as timed on the first net ranks the nets again. The
     # nets ranked first are then tried in turn, each timed with the buffer
-    # on it, and the one nearest the target is kept.
+    # on it, and the one nearest the target is kept. A moved pin leaves its
+    # nets' estimates stale, so each try estimates them again.
     set input [[$block findInst [get_full_name $buffer]] findITerm A]
     foreach candidate $candidates {
         if {[lindex $candidate 0] eq [lindex $ranked 0]} {
@@ -186,6 +216,7 @@ foreach pin $::sram_clock_pins {
     foreach net [lrange $ranked 0 $trials] {
         $input disconnect
         $input connect $net
+        estimate_parasitics -placement
         set miss [expr {abs([pin_arrival [sta_name $sram_name]/clk] - $target)}]
         if {$best eq "" || $miss < [lindex $best 0]} {
             set best [list $miss $net]

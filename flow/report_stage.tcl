@@ -31,29 +31,67 @@ puts $report [format "  cell area           %.1f um2" $cell_area]
 puts $report [format "  utilization         %.1f%% (cells, taps and macros over the core)" \
     [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 
-# Congestion from a global route
-source $::env(FASTROUTE_TCL)
-set congestion_file $::env(REPORTS_DIR)/$::env(STAGE)_congestion.rpt
-global_route -allow_congestion -congestion_report_file $congestion_file
-
-# Overflow is the usage over capacity summed over the reported gcell edges
-set edges 0
-set overflow 0
-set congestion_report [open $congestion_file]
-while {[gets $congestion_report line] >= 0} {
-    if {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage]} {
-        incr edges
-        incr overflow [expr {$usage - $capacity}]
+# SLVT share of the cells
+set slvt 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![$master isFiller] && [regexp {_SL$} [$master getName]]} {
+        incr slvt
     }
 }
-close $congestion_report
-puts $report [format "  global route        %d gcell edges over the adjusted capacity, by %d tracks" $edges $overflow]
+puts $report [format "  SLVT share          %.1f%% of the cells" [expr {100.0 * $slvt / $cells}]]
 
-# Propagated clocks behind the tree, wires from the global route
+set routed [string match "5_route" $::env(STAGE)]
+if {$routed} {
+
+    # Wire of the signal nets and the router's markers
+    set wire 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            incr wire [[$net getWire] getLength]
+        }
+    }
+    puts $report [format "  wire length         %.0f um" [expr {double($wire) / $dbu}]]
+    set markers 0
+    set drc_file $::env(REPORTS_DIR)/5_route_drc.rpt
+    if {[file exists $drc_file]} {
+        set channel [open $drc_file]
+        while {[gets $channel line] >= 0} {
+            if {[string match "violation type:*" $line]} {
+                incr markers
+            }
+        }
+        close $channel
+    }
+    puts $report [format "  router markers      %d" $markers]
+
+} else {
+
+    # Congestion from a global route. Overflow is the usage over capacity
+    # summed over the reported gcell edges.
+    source $::env(FASTROUTE_TCL)
+    set congestion_file $::env(REPORTS_DIR)/$::env(STAGE)_congestion.rpt
+    global_route -allow_congestion -congestion_report_file $congestion_file
+    set edges 0
+    set overflow 0
+    set congestion_report [open $congestion_file]
+    while {[gets $congestion_report line] >= 0} {
+        if {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage]} {
+            incr edges
+            incr overflow [expr {$usage - $capacity}]
+        }
+    }
+    close $congestion_report
+    puts $report [format "  global route        %d gcell edges over the adjusted capacity, by %d tracks" $edges $overflow]
+}
+
+# Propagated clocks behind the tree, wires from the route
 if {[string match "4_*" $::env(STAGE)] || [string match "5_*" $::env(STAGE)]} {
     set_propagated_clock [all_clocks]
 }
-if {[string match "5_*" $::env(STAGE)]} {
+if {$routed} {
+    extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+} elseif {[string match "5_*" $::env(STAGE)]} {
     estimate_parasitics -global_routing
 } else {
     estimate_parasitics -placement

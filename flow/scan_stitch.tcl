@@ -295,13 +295,15 @@ proc port_location {block name} {
         [expr {min(max($y, [$core yMin]), [$core yMax] - 1000)}]]
 }
 
-# Port buffer, placed at its pin for the legalizer
+# Port buffer, placed at its pin for the legalizer. Repair would remove a
+# buffer that was put in by hand, so it is kept dont_touch once wired.
 proc port_buffer {block master name input output location} {
     set inst [odb::dbInst_create $block $master $name]
     [$inst findITerm A] connect $input
     [$inst findITerm Y] connect $output
     $inst setLocation {*}$location
     $inst setPlacementStatus PLACED
+    $inst setDoNotTouch 1
     return $inst
 }
 

@@ -36,3 +36,31 @@ foreach bterm [$block getBTerms] {
     $bpin setPlacementStatus FIRM
     puts "Supply pins: [$bterm getName] keeps [llength $kept] M9 shapes, $dropped below dropped"
 }
+
+# M9 straps cut to the die like the pins. The rails on M1 and M2 stay
+# centred on the die edge, as the rows' cells have them.
+set trimmed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $m9} {
+                continue
+            }
+            set x1 [expr {max([$box xMin], [$die xMin])}]
+            set y1 [expr {max([$box yMin], [$die yMin])}]
+            set x2 [expr {min([$box xMax], [$die xMax])}]
+            set y2 [expr {min([$box yMax], [$die yMax])}]
+            if {$x1 == [$box xMin] && $y1 == [$box yMin] && $x2 == [$box xMax] && $y2 == [$box yMax]} {
+                continue
+            }
+            odb::dbSBox_create $swire [$box getTechLayer] $x1 $y1 $x2 $y2 [$box getWireShapeType] \
+                [$box getDirection]
+            odb::dbSBox_destroy $box
+            incr trimmed
+        }
+    }
+}
+puts "Supply pins: $trimmed M9 strap shapes cut to the die"

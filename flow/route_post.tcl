@@ -1,0 +1,26 @@
+# ----------------------------------------------------------------------------
+# route_post.tcl  Hold and setup repair on extracted wires
+# ----------------------------------------------------------------------------
+
+# Global-route estimates read hold at FF about 15 ps better than extraction,
+# most at the SRAM data inputs, so hold is mended once more on the routed
+# wires, with the margin of the earlier repairs (HOLD_SLACK_MARGIN, which
+# the flow does not pass to this stage).
+set hold_margin 5
+repair_routed_timing \
+    -setup_margin 0 \
+    -hold_margin  $hold_margin \
+    -extract_args [list -ext_model_file $::env(RCX_RULES)]
+
+# Shift mode
+# The chain heads take scan_in, which the functional constraints leave
+# without a hold check, and every register then runs on scan_clk. Its own
+# constraints replace the fast ones for a second hold repair; the next
+# stage reads the fast ones again.
+set ::clock_tree_built 1
+set ::constraints_dir [file normalize [file join [file dirname [info script]] .. constraints]]
+read_sdc -mode shift $::constraints_dir/ftu_shift.sdc
+repair_routed_timing \
+    -setup_margin 0 \
+    -hold_margin  $hold_margin \
+    -extract_args [list -ext_model_file $::env(RCX_RULES)]
