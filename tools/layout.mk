@@ -32,14 +32,29 @@ LAYOUT_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
     -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
+LAYOUT_PLATFORM := $(FLOW_HOME)/platforms/asap7
+LAYOUT_FINAL    := $(LAYOUT_WORK)/final
+LAYOUT_PYTHON   ?= $(or $(PYTHON_EXE),python3)
+
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
 
-# A new netlist or constraint set starts the flow from the top. New flow
-# scripts start it from the floorplan.
-STAMP_layout_netlist := $(LAYOUT_NETLIST) $(wildcard $(dir $(LAYOUT_SDC))*.sdc)
-STAMP_layout_flow    := $(filter-out flow/report_stage.tcl flow/write_def.tcl,$(wildcard flow/*.tcl flow/*.mk))
+# A stage is redone when the content of its inputs changes: the netlist and
+# constraints, config.mk, or its own scripts. Each marker below removes the
+# results of its stage and of those after it, and the flow then rebuilds
+# what is missing. Report scripts move no marker.
+STAMP_layout_netlist   := $(LAYOUT_NETLIST) $(wildcard $(dir $(LAYOUT_SDC))*.sdc)
+STAMP_layout_floorplan := flow/config.mk flow/floorplan_pre.tcl flow/outline.tcl flow/clock_cells.tcl \
+                          flow/columns.tcl flow/pin_place.tcl flow/scan_swap.tcl flow/macro_place.tcl \
+                          flow/tapcell.tcl flow/m7_reserve.tcl flow/pdn.tcl flow/supply_pins.tcl \
+                          flow/layer_rc.tcl
+STAMP_layout_place     := flow/clock_root.tcl flow/scan_stitch.tcl
+STAMP_layout_cts       := flow/cts_pre.tcl flow/cts_post.tcl
+STAMP_layout_route     := flow/route_post.tcl
+STAMP_layout_final     := flow/final.tcl
+STAMP_layout_stream    := scripts/layout_stream.py
+STAMP_layout_picture   := scripts/layout_picture.tcl
 
 $(BUILD)/stamps/layout_netlist.sha: $(LAYOUT_NETLIST)
 
@@ -50,56 +65,135 @@ $(LAYOUT_RESULTS)/1_2_yosys.v: $(BUILD)/stamps/layout_netlist.sha
 	printf 'set constraints_dir %s\nsource $$constraints_dir/%s\n' \
 	    $(abspath $(dir $(LAYOUT_SDC))) $(notdir $(LAYOUT_SDC)) > $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
-$(LAYOUT_WORK)/flow.done: $(BUILD)/stamps/layout_flow.sha $(LAYOUT_RESULTS)/1_2_yosys.v
+$(LAYOUT_WORK)/floorplan.inputs: $(BUILD)/stamps/layout_floorplan.sha $(LAYOUT_RESULTS)/1_2_yosys.v
 	rm -f $(LAYOUT_RESULTS)/[2-6]_*
 	touch $@
 
-LAYOUT_INPUTS := $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_WORK)/flow.done
+$(LAYOUT_WORK)/place.inputs: $(BUILD)/stamps/layout_place.sha $(LAYOUT_WORK)/floorplan.inputs
+	rm -f $(LAYOUT_RESULTS)/[3-6]_*
+	touch $@
+
+$(LAYOUT_WORK)/cts.inputs: $(BUILD)/stamps/layout_cts.sha $(LAYOUT_WORK)/place.inputs
+	rm -f $(LAYOUT_RESULTS)/[4-6]_*
+	touch $@
+
+$(LAYOUT_WORK)/route.inputs: $(BUILD)/stamps/layout_route.sha $(LAYOUT_WORK)/cts.inputs
+	rm -f $(LAYOUT_RESULTS)/5_2_* $(LAYOUT_RESULTS)/5_3_* $(LAYOUT_RESULTS)/5_route.* $(LAYOUT_RESULTS)/6_*
+	touch $@
 
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
 
-# Each stage leaves its database and a DEF of it in build/flow/def, which
+# Each stage leaves its database, and a DEF of it in build/flow/def, which
 # the sign-off command and the open tools read.
-define layout_def
-	@mkdir -p $(LAYOUT_DEF)
-	STAGE=$(1) DEF=$(LAYOUT_DEF)/$(1).def $(LAYOUT_ORFS) run \
-	    RUN_SCRIPT=$(abspath flow/write_def.tcl) RUN_LOG_NAME_STEM=$(1)_def > /dev/null
-endef
-
-floorplan: $(LAYOUT_INPUTS)
+$(LAYOUT_RESULTS)/2_floorplan.odb: $(LAYOUT_WORK)/floorplan.inputs
 	$(LAYOUT_ORFS) floorplan
-	$(call layout_def,2_floorplan)
+
+$(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_WORK)/place.inputs $(LAYOUT_RESULTS)/2_floorplan.odb
+	$(LAYOUT_ORFS) place
+
+$(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_WORK)/cts.inputs $(LAYOUT_RESULTS)/3_place.odb
+	$(LAYOUT_ORFS) cts
+
+$(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/4_cts.odb
+	$(LAYOUT_ORFS) grt
+
+# Detailed routing runs on $(THREADS) threads; its log shows the markers
+# left after each iteration.
+$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_WORK)/route.inputs $(LAYOUT_RESULTS)/5_1_grt.odb
+	$(LAYOUT_ORFS) route
+
+$(LAYOUT_DEF)/%.def: $(LAYOUT_RESULTS)/%.odb
+	@mkdir -p $(LAYOUT_DEF)
+	STAGE=$* DEF=$@ $(LAYOUT_ORFS) run \
+	    RUN_SCRIPT=$(abspath flow/write_def.tcl) RUN_LOG_NAME_STEM=$*_def > /dev/null
+
+# Timing per clock at SS and FF, utilization, congestion or route of a stage
+$(LAYOUT_REPORTS)/%_summary.rpt: $(LAYOUT_RESULTS)/%.odb flow/report_stage.tcl
+	STAGE=$* $(LAYOUT_ORFS) run \
+	    RUN_SCRIPT=$(abspath flow/report_stage.tcl) RUN_LOG_NAME_STEM=$*_summary > /dev/null
+
+# Insertion delay and spread of each tree, one mode at a time
+LAYOUT_MODES := fast slow shift
+
+$(LAYOUT_REPORTS)/%_clocks.rpt: $(LAYOUT_RESULTS)/%.odb flow/report_clocks.tcl $(wildcard constraints/*.sdc)
+	for mode in $(LAYOUT_MODES); do \
+	    STAGE=$* MODE=$$mode $(LAYOUT_ORFS) run \
+	        RUN_SCRIPT=$(abspath flow/report_clocks.tcl) RUN_LOG_NAME_STEM=$*_clocks_$$mode > /dev/null || exit 1; \
+	done
+	cat $(foreach mode,$(LAYOUT_MODES),$(LAYOUT_REPORTS)/$*_clocks_$(mode).rpt) > $@
+
+floorplan: $(LAYOUT_DEF)/2_floorplan.def
 
 # The check runs last, so that a failing item leaves the report and picture.
-place: $(LAYOUT_INPUTS)
-	$(LAYOUT_ORFS) place
-	$(call layout_def,2_floorplan)
-	$(call layout_def,3_place)
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory layout-report layout-picture layout-check
+place: $(LAYOUT_DEF)/2_floorplan.def $(LAYOUT_DEF)/3_place.def $(LAYOUT_REPORTS)/3_place_summary.rpt
+	@cat $(LAYOUT_REPORTS)/3_place_summary.rpt
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory layout-picture layout-check
 
-cts: $(LAYOUT_INPUTS)
-	$(LAYOUT_ORFS) cts
-	$(call layout_def,4_cts)
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory layout-report LAYOUT_STAGE=4_cts
+cts: $(LAYOUT_DEF)/4_cts.def $(LAYOUT_REPORTS)/4_cts_summary.rpt
+	@cat $(LAYOUT_REPORTS)/4_cts_summary.rpt
 
-route-global: $(LAYOUT_INPUTS)
-	$(LAYOUT_ORFS) grt
-	$(call layout_def,5_1_grt)
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory layout-report LAYOUT_STAGE=5_1_grt
+route-global: $(LAYOUT_DEF)/5_1_grt.def $(LAYOUT_REPORTS)/5_1_grt_summary.rpt
+	@cat $(LAYOUT_REPORTS)/5_1_grt_summary.rpt
+
+route: $(LAYOUT_DEF)/5_route.def $(LAYOUT_REPORTS)/5_route_summary.rpt $(LAYOUT_REPORTS)/5_route_clocks.rpt
+	@cat $(LAYOUT_REPORTS)/5_route_summary.rpt $(LAYOUT_REPORTS)/5_route_clocks.rpt
 
 # ----------------------------------------------------------------------------
-# Reports, check and picture
+# Final database, DEF, GDS and picture
 # ----------------------------------------------------------------------------
 
-# Timing per clock at SS, utilization and congestion of one stage
-LAYOUT_STAGE ?= 3_place
+# The sign-off configuration reads ftu.def and ftu.gds from here.
+$(LAYOUT_FINAL)/ftu.def: $(LAYOUT_RESULTS)/5_route.odb $(BUILD)/stamps/layout_final.sha
+	@mkdir -p $(LAYOUT_FINAL)
+	FINAL_DIR=$(LAYOUT_FINAL) $(LAYOUT_ORFS) run \
+	    RUN_SCRIPT=$(abspath flow/final.tcl) RUN_LOG_NAME_STEM=6_final > /dev/null
 
-layout-report:
-	STAGE=$(LAYOUT_STAGE) $(LAYOUT_ORFS) run \
-	    RUN_SCRIPT=$(abspath flow/report_stage.tcl) RUN_LOG_NAME_STEM=$(LAYOUT_STAGE)_summary > /dev/null
-	@cat $(LAYOUT_REPORTS)/$(LAYOUT_STAGE)_summary.rpt
+# GDS from KLayout with the platform's layer map, the kit's cells as
+# instances. The SRAM has no layout in the kit and stays a black box.
+$(LAYOUT_FINAL)/ftu.gds: $(LAYOUT_FINAL)/ftu.def $(BUILD)/stamps/layout_stream.sha
+	$(LAYOUT_PYTHON) scripts/layout_stream.py \
+	    --tech $(LAYOUT_PLATFORM)/KLayout/asap7.lyt \
+	    --def  $< \
+	    --lef  $(LAYOUT_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	           $(foreach vt,L R SL,$(LAYOUT_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	           $(LAYOUT_PLATFORM)/lef/fakeram_256x128.lef \
+	    --gds  $(foreach vt,L R SL,$(LAYOUT_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	    --top  ftu --black-box 'fakeram_.*' --out $(LAYOUT_FINAL)/partial.gds > $(LAYOUT_LOGS)/6_stream.log
+	mv $(LAYOUT_FINAL)/partial.gds $@
+	@tail -1 $(LAYOUT_LOGS)/6_stream.log
+
+$(LAYOUT_FINAL)/ftu.png: $(LAYOUT_FINAL)/ftu.def $(BUILD)/stamps/layout_picture.sha
+	QT_QPA_PLATFORM=offscreen DEF=$< PNG=$@ WIDTH=360 \
+	    $(LAYOUT_VIEWER) -gui -no_splash scripts/layout_picture.tcl > $(LAYOUT_LOGS)/6_picture.log 2>&1
+	@ls -l $@
+
+final: route $(LAYOUT_FINAL)/ftu.def $(LAYOUT_FINAL)/ftu.gds $(LAYOUT_FINAL)/ftu.png
+
+# ----------------------------------------------------------------------------
+# Gate
+# ----------------------------------------------------------------------------
+
+# Fails on an unconstrained endpoint, a constraint that matches nothing, a
+# misplaced macro, an unconnected supply pin, an unrouted net, a router
+# marker, or negative setup or hold slack in any mode, unless signoff/pending
+# lists the item. Every part runs even after a failure.
+LAYOUT_GATE_DB ?= $(LAYOUT_FINAL)/ftu.odb
+
+flow-gate: final
+	@status=0; \
+	 for part in layout $(LAYOUT_MODES); do \
+	    GATE_DB=$(LAYOUT_GATE_DB) GATE_PART=$$part GATE_PENDING=$(abspath signoff/pending) \
+	        $(LAYOUT_ORFS) run RUN_SCRIPT=$(abspath checks/flow_gate.tcl) \
+	        RUN_LOG_NAME_STEM=gate_$$part > /dev/null 2>&1 || status=1; \
+	    grep -E '^(PASS|OPEN|FAIL|GATE)' $(LAYOUT_LOGS)/gate_$$part.log; \
+	 done; \
+	 exit $$status
+
+# ----------------------------------------------------------------------------
+# Check and picture of the placement
+# ----------------------------------------------------------------------------
 
 LAYOUT_CHECK_DEF ?= $(LAYOUT_DEF)/3_place.def
 
@@ -115,6 +209,7 @@ layout-picture:
 
 layout-clean:
 	rm -rf $(LAYOUT_WORK)/results $(LAYOUT_WORK)/logs $(LAYOUT_WORK)/reports \
-	    $(LAYOUT_WORK)/objects $(LAYOUT_DEF) $(LAYOUT_WORK)/flow.done
+	    $(LAYOUT_WORK)/objects $(LAYOUT_DEF) $(LAYOUT_FINAL) $(LAYOUT_WORK)/*.inputs $(LAYOUT_WORK)/flow.done
 
-.PHONY: floorplan place cts route-global layout-report layout-picture layout-check layout-clean
+.PHONY: floorplan place cts route-global route final flow-gate layout-picture layout-check layout-clean
+.PRECIOUS: $(LAYOUT_RESULTS)/%.odb $(LAYOUT_DEF)/%.def $(LAYOUT_REPORTS)/%_summary.rpt $(LAYOUT_REPORTS)/%_clocks.rpt
