@@ -54,7 +54,7 @@ ci:
 	   printf '%-14s %s\n' $$(basename $$status .status) $$(test "$$(cat $$status)" = 0 && echo PASS || echo FAIL); \
 	 done; \
 	 echo "ci: $$passed passed, $$failed failed"; \
-	 test $$failed -eq 0 -a $$passed -eq 6
+	 test $$failed -eq 0 -a $$passed -eq 7
 
 # One step: its output goes to a log and to the console, its exit code to a status file.
 ci_step = { $(2); } > $(CI_LOG)/$(1).log 2>&1; echo $$? > $(CI_LOG)/$(1).status; \
@@ -65,14 +65,15 @@ ci-function:
 
 ci-layout:
 	@$(call ci_step,synthesis,$(MAKE) --no-print-directory synth)
-	@$(call ci_step,layout,$(MAKE) --no-print-directory place)
+	@$(call ci_step,placement,$(MAKE) --no-print-directory place)
+	@$(call ci_step,routing,$(MAKE) --no-print-directory flow-gate)
 	@$(call ci_step,engine,$(MAKE) --no-print-directory sim-engine)
 
 ci-early:
 	@$(call ci_step,early,signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DEF)/3_place.def --out $(BUILD)/signoff/ci-early)
 
 ci-equivalence:
-	@$(call ci_step,equivalence,$(MAKE) --no-print-directory eqcheck)
+	@$(call ci_step,equivalence,$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(LAYOUT_FINAL)/ftu.v EQ_DIR=$(BUILD)/eqcheck)
 
 .PHONY: ci ci-function ci-layout ci-early ci-equivalence
 
