@@ -1,0 +1,75 @@
+=================
+Boatbill-FTU runs
+=================
+
+1 Run table
+===========
+
+Each run that decided something is listed in the table below. Setup is the
+worst slack at SS, hold the worst at FF (ps). Overflow is the number of gcell
+edges above the derated capacity (the router had free tracks on each).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - r01 (8 banks)
+     - 6ae200e
+     - synthesis
+     - -163 (no repair)
+     - -48,457
+     - not timed
+     - none
+     - none
+     - 119,371 cells, 40,292 um2
+   * - r01 (4 banks)
+     - 6ae200e
+     - synthesis
+     - -173 (no repair)
+     - -30,872
+     - not timed
+     - none
+     - none
+     - 85,026 cells, 35,236 um2
+   * - r02
+     - fa5b60b
+     - global route
+     - -10.1
+     - -19.2
+     - +5.8
+     - 1,389
+     - none
+     - 68.4% utilization
+   * - r03
+     - 6ae200e
+     - detailed route
+     - +1.4
+     - 0
+     - +5.8
+     - 1,328
+     - 204-line router report (supply)
+     - 68.5% utilization
+   * - full1
+     - c13cae2
+     - sign-off
+     - +46.4
+     - 0
+     - -67.5 (shift, SS)
+     - none
+     - router 0, deck 625
+     - 16,051 um2 cells, 56,461 um2 die
+
+2 Records
+=========
+
+* r01_synthesis_size.rst: the bank count from the first synthesis.
+* r02_first_placement.rst: the first placement, clock tree and global route.
+* full1_signoff.rst: the first whole sign-off run.
