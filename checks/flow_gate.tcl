@@ -31,8 +31,8 @@ if {$part ni {layout fast slow shift}} {
 
 # Rows of the pending list are a key, then the figure and reason. Keys with
 # a colon belong to the sign-off command. The gate's keys have none: flow-,
-# then the check, then the mode where it has one, for example
-# flow-setup-fast, flow-hold-shift, flow-constraints-slow,
+# then the check, then the mode and corner where it has them, for example
+# flow-setup-fast-SS, flow-hold-shift-FF, flow-constraints-slow,
 # flow-unconstrained-fast, flow-macros, flow-supply, flow-unrouted and
 # flow-drc. A key may hold * to cover several items.
 set pending {}
@@ -250,8 +250,8 @@ if {$part in {fast slow shift}} {
     set first [lindex [split [string trim $text] \n] 1]
     verdict flow-unconstrained-$part [expr {$unconstrained == 0}] "$unconstrained unconstrained endpoints $first"
 
-    # Setup at SS and hold at FF over every path group
-    foreach check {setup hold} delay {max min} corner {slow fast} {
+    # Setup and hold at SS and FF over every path group
+    foreach {check delay corner} {setup max slow setup max fast hold min slow hold min fast} {
         set failing [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack \
             -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
         set worst [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack -group_path_count 1]
@@ -264,13 +264,14 @@ if {$part in {fast slow shift}} {
             }
         }
         if {$wns eq ""} {
-            cannot_run "no $check paths in $part"
+            cannot_run "no $check paths in $part at $corner"
         }
         set tns 0.0
         foreach path $failing {
             set tns [expr {$tns + [get_property $path slack]}]
         }
-        verdict flow-$check-$part [expr {[llength $failing] == 0}] \
+        set label [expr {$corner eq "slow" ? "SS" : "FF"}]
+        verdict flow-$check-$part-$label [expr {[llength $failing] == 0}] \
             [format "WNS %.1f ps at %s, TNS %.1f ps, %d endpoints failing" $wns $endpoint $tns [llength $failing]]
     }
 }

@@ -109,8 +109,38 @@ set reg_x    [pin_x $block clk_reg]
 set gate_off [expr {round(0.6 * $dbu)}]
 set flop_off [expr {round(2.0 * $dbu)}]
 
-# PLL mux: gates, then NOR and inverter above the centre line
+# Port buffers
+# A port that switches needs a buffer of its own, and global placement
+# buffers no input under case analysis. pll_a, pll_b and scan_clk get
+# matched SLVT buffers at their pins, which also give the mux flops on the
+# port nets a tree, and clk_sel a plain one.
+proc buffer_port {block port master} {
+    set db  [ord::get_db]
+    set net [$block findNet $port]
+    set buffered [odb::dbNet_create $block ${port}_buffered]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $buffered
+        $inst setDoNotTouch $kept
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster $master] ${port}_buffer]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    $buffer setDoNotTouch 1
+    return [$buffer getName]
+}
+
 set clock_cells {}
+lappend clock_cells \
+    [place_fixed $block [buffer_port $block pll_a   BUFx4_ASAP7_75t_SL] [expr {$centre - $gate_off}] [row_y $block 0]] \
+    [place_fixed $block [buffer_port $block pll_b   BUFx4_ASAP7_75t_SL] [expr {$centre + $gate_off}] [row_y $block 0]] \
+    [place_fixed $block [buffer_port $block scan_clk BUFx4_ASAP7_75t_SL] [pin_x $block scan_clk] [row_y $block 2]] \
+    [place_fixed $block [buffer_port $block clk_sel BUFx2_ASAP7_75t_R]  [pin_x $block clk_sel] [row_y $block 1]]
+
+# PLL mux: gates, then NOR and inverter above the centre line
 lappend clock_cells \
     [place_fixed $block u_clocking.u_pll_mux.u_leg0_gate [expr {$centre - $gate_off}] [row_y $block 1]] \
     [place_fixed $block u_clocking.u_pll_mux.u_leg1_gate [expr {$centre + $gate_off}] [row_y $block 1]] \

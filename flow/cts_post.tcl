@@ -12,8 +12,8 @@ set dbu   [$block getDbUnitsPerMicron]
 
 # The tree builder puts a root buffer on every clock port, and balances the
 # mux flops against the registers with chains of a dozen buffers on their
-# clocks. The muxes stand at their pins, so each mux cell takes its clock
-# straight from the port or the mux before it, and the buffers that drive
+# clocks. The muxes stand at their pins, so each mux cell and port buffer
+# takes its clock straight from the port or the mux before it, and the buffers that drive
 # nothing then go. The mux cells are dont_touch, which also bars moving their
 # pins, so that is lifted for the move alone; the scan_clk leg delays built
 # below are dont_touch and stay.
@@ -39,11 +39,12 @@ proc unbuffered_net {net} {
 
 set moved 0
 foreach inst [$block getInsts] {
-    if {![regexp {^u_clocking\.u_(pll|scan|io|reg)_mux\.u_} [$inst getName]]} {
+    if {![regexp {^u_clocking\.u_(pll|scan|io|reg)_mux\.u_} [$inst getName]] \
+            && ![regexp {^(pll_a|pll_b|scan_clk)_buffer$} [$inst getName]]} {
         continue
     }
     foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getName] ni {CLK A1 B1} || [$iterm getNet] eq "NULL"} {
+        if {[[$iterm getMTerm] getName] ni {CLK A A1 B1} || [$iterm getNet] eq "NULL"} {
             continue
         }
         set source [unbuffered_net [$iterm getNet]]

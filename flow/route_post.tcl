@@ -16,11 +16,15 @@ repair_routed_timing \
 # The chain heads take scan_in, which the functional constraints leave
 # without a hold check, and every register then runs on scan_clk. Its own
 # constraints replace the fast ones for a second hold repair; the next
-# stage reads the fast ones again.
+# stage reads the fast ones again. Sign-off read the register crossings,
+# which are plain scan_clk paths here, 10 ps worse than this extraction,
+# hence a wider margin; at 15 ps the padding broke the same crossings'
+# setup bound in fast mode.
 set ::clock_tree_built 1
 set ::constraints_dir [file normalize [file join [file dirname [info script]] .. constraints]]
 read_sdc -mode shift $::constraints_dir/ftu_shift.sdc
+set shift_hold_margin 10
 repair_routed_timing \
     -setup_margin 0 \
-    -hold_margin  $hold_margin \
+    -hold_margin  $shift_hold_margin \
     -extract_args [list -ext_model_file $::env(RCX_RULES)]
