@@ -63,3 +63,144 @@ load_ff   = 4
 name    = "*"
 driver  = "BUFx2_ASAP7_75t_R"
 load_ff = 4
+
+# ----------------------------------------------------------------------------
+# Allowed structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["desc_data[380]", "desc_data[381]", "desc_data[382]",
+          "desc_data[764]", "desc_data[765]", "desc_data[766]"]
+reason = "reserved bits 382 to 380 of each descriptor slot are ignored and not stored in the ingress FIFO"
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_addr[0]", "reg_addr[1]"]
+reason = "reg_addr bits 7 to 2 select a 32-bit word, and the byte offset in bits 1 and 0 is ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]",
+          "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]",
+          "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]",
+          "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no writable field lies above bit 15 (SCAN_INTERVAL is the widest, bits 15 to 0), so the request holds only reg_wdata bits 15 to 0"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+# Resets
+
+[[crossing]]
+scheme = "reset"
+modes  = ["fast", "slow"]
+from   = ["rst_core_n", "rst_io_n", "rst_reg_n"]
+to     = ["u_clocking.u_core_rst_sync.*", "u_clocking.u_xio_core_rst_sync.*",
+          "u_clocking.u_xio_io_rst_sync.*", "u_clocking.u_xreg_core_rst_sync.*",
+          "u_clocking.u_xreg_reg_rst_sync.*"]
+reason = "each reset asserts through the clear and preset pins of its synchronizers and releases through their flops, whose first stage takes a constant 1"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["fast", "slow"]
+from   = ["rst_core_n"]
+to     = ["u_clocking.u_pll_mux.*", "u_clocking.u_scan_mux.*"]
+reason = "rst_core_n clears the glitch-free mux flops while scan_mode is low; in the cleared state every later stage of a leg already holds its input, so at release only the first synchronizer stage of a leg can change"
+
+# The io and reg reset synchronizers end in a scan bypass mux built as one
+# OA222 cell, and its redundant consensus term also takes the raw reset.
+# With scan_mode at 0 the output equals the last stage whatever the pin does,
+# so these paths carry no transition in functional mode.
+[[crossing]]
+scheme = "other"
+modes  = ["fast", "slow"]
+from   = ["rst_core_n", "rst_io_n", "rst_reg_n"]
+to     = ["u_ingress.memory_slot0", "u_ingress.memory_slot1", "u_ingress.ready_reg",
+          "u_ingress.write_bin", "u_ingress.write_gray", "u_ingress.u_core_ready_sync.*",
+          "u_ingress.u_core_up_sync.*", "u_ingress.u_read_ptr_sync.*",
+          "u_egress.read_bin", "u_egress.read_gray", "u_egress.valid_reg",
+          "u_egress.u_core_up_sync.*", "u_egress.u_write_ptr_sync.*",
+          "u_regs.ack_reg", "u_regs.busy", "u_regs.request_toggle", "u_regs.held_we",
+          "u_regs.held_word", "u_regs.held_wdata", "u_regs.u_ack_sync.*",
+          "u_regs.u_core_up_sync.*"]
+reason = "raw reset reaches the io and reg side registers only through the scan bypass mux of the io and reg reset synchronizers, which passes the last stage alone while scan_mode is 0"
+
+# FIFO pointers, toggles and levels
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ingress.write_gray", "u_ingress.read_gray"]
+reason = "descriptor FIFO Gray pointers, registered, one bit changing per write or read"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_egress.write_gray", "u_egress.read_gray"]
+reason = "export FIFO Gray pointers, registered, one bit changing per write or read"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.request_toggle", "u_regs.ack_toggle"]
+reason = "register port request and acknowledge toggles, each flipping once per access"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_scanner.ready"]
+to     = ["u_ingress.u_core_ready_sync.*"]
+reason = "scanner READY level, set once the CLEAR sweep after a core reset is written, lets desc_ready rise"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_clocking.u_xio_core_rst_sync.g_stage[15].g_odd.u_flop",
+          "u_clocking.u_xreg_core_rst_sync.g_stage[15].g_odd.u_flop"]
+to     = ["u_ingress.u_core_up_sync.*", "u_egress.u_core_up_sync.*", "u_regs.u_core_up_sync.*"]
+reason = "core side of the io and reg crossings out of reset, a level that holds the io and reg sides in reset until it has crossed"
+
+# Clock muxes
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_clocking.u_pll_mux.u_leg0_on", "u_clocking.u_pll_mux.u_leg1_on"]
+to       = ["u_clocking.u_pll_mux.u_leg0_sync", "u_clocking.u_pll_mux.u_leg1_sync"]
+gated_by = ["clk_sel"]
+reason   = "PLL mux leg-on flag into the other leg's enable synchronizer, so a leg opens only after the other is seen off"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_clocking.u_scan_mux.u_leg1_on"]
+to       = ["u_clocking.u_scan_mux.u_leg0_sync"]
+gated_by = ["scan_mode"]
+reason   = "scan_clk leg-on flag of the core mux into the PLL leg's enable synchronizer; held off while scan_mode is 0"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_clocking.u_pll_mux.u_leg1_on"]
+to     = ["u_regs.u_clock_sync.*"]
+reason = "pll_b leg state into the core for STATUS.CLOCK, a level that changes only in a switch"
+
+# Held data
+
+[[crossing]]
+scheme   = "qualified"
+from     = ["u_ingress.memory_slot0", "u_ingress.memory_slot1"]
+gated_by = ["u_ingress.u_write_ptr_sync"]
+reason   = "descriptor FIFO words, read and their present bits used only while the synchronized write pointer shows the entry written"
+
+[[crossing]]
+scheme   = "qualified"
+from     = ["u_egress.memory"]
+gated_by = ["u_egress.u_write_ptr_sync"]
+reason   = "export FIFO words, loaded into the output register only while the synchronized write pointer shows the entry written"
+
+[[crossing]]
+scheme   = "qualified"
+from     = ["u_regs.held_we", "u_regs.held_word", "u_regs.held_wdata"]
+gated_by = ["u_regs.u_request_sync"]
+reason   = "register request fields, held from the request toggle until the acknowledge and used only in the serving cycle"
+
+[[crossing]]
+scheme   = "qualified"
+from     = ["u_regs.read_hold"]
+gated_by = ["u_regs.u_ack_sync"]
+reason   = "read data, loaded with the acknowledge toggle and held until the next request, taken when the synchronized toggle is seen"
