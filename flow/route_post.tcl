@@ -5,10 +5,12 @@
 # Global-route estimates read hold at FF about 15 ps better than extraction,
 # most at the SRAM data inputs, so hold is mended once more on the routed
 # wires, with the margin of the earlier repairs (HOLD_SLACK_MARGIN, which
-# the flow does not pass to this stage).
+# the flow does not pass to this stage). Setup keeps 10 ps in hand for the
+# shift-mode hold padding below, which can lengthen a functional path.
 set hold_margin 5
+set setup_margin 10
 repair_routed_timing \
-    -setup_margin 0 \
+    -setup_margin $setup_margin \
     -hold_margin  $hold_margin \
     -extract_args [list -ext_model_file $::env(RCX_RULES)]
 
@@ -16,14 +18,13 @@ repair_routed_timing \
 # The chain heads take scan_in, which the functional constraints leave
 # without a hold check, and every register then runs on scan_clk. Its own
 # constraints replace the fast ones for a second hold repair; the next
-# stage reads the fast ones again. Sign-off read the register crossings,
-# which are plain scan_clk paths here, 10 ps worse than this extraction,
-# hence a wider margin; at 15 ps the padding broke the same crossings'
-# setup bound in fast mode.
+# stage reads the fast ones again. The margin stays at 5 ps: at 10 ps the
+# padding cost fast-mode setup 22 ps on the SRAM read paths, and at 15 ps
+# it broke the crossings' setup bound.
 set ::clock_tree_built 1
 set ::constraints_dir [file normalize [file join [file dirname [info script]] .. constraints]]
 read_sdc -mode shift $::constraints_dir/ftu_shift.sdc
-set shift_hold_margin 10
+set shift_hold_margin 5
 repair_routed_timing \
     -setup_margin 0 \
     -hold_margin  $shift_hold_margin \
