@@ -21,6 +21,14 @@ LAYOUT_DEF     := $(LAYOUT_WORK)/def
 # is allowed because the flow swaps DFFHQN for it, and DFFHQx4 has no scan twin.
 LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ*
 
+# Every clock cell is SLVT, and skew is bounded with the tree builder's own
+# option, else it spends skew on timing. In LVT the tree alone took about
+# 300 ps at SS, and the pll_a insertion passed 380 ps. BUFx4 is left out:
+# on routed wires one in the trunk drove 24 fF at a slew of 72 ps and
+# spread the core tree to 85 ps.
+LAYOUT_CTS_ARGS := -buf_list "BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL" \
+                   -root_buf BUFx16f_ASAP7_75t_SL -max_skew 50
+
 # The netlist comes from synthesis, and -o keeps the flow from running it again.
 LAYOUT_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(abspath $(LAYOUT_CONFIG)) \
@@ -30,6 +38,7 @@ LAYOUT_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) \
     SDC_FILE=$(abspath $(LAYOUT_SDC)) \
     DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+    CTS_ARGS='$(LAYOUT_CTS_ARGS)' \
     -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
 LAYOUT_PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -50,13 +59,21 @@ STAMP_layout_floorplan := flow/config.mk flow/floorplan_pre.tcl flow/outline.tcl
                           flow/tapcell.tcl flow/m7_reserve.tcl flow/pdn.tcl flow/supply_pins.tcl \
                           flow/layer_rc.tcl
 STAMP_layout_place     := flow/clock_root.tcl flow/scan_stitch.tcl
-STAMP_layout_cts       := flow/cts_pre.tcl flow/cts_post.tcl
-STAMP_layout_route     := flow/route_post.tcl
-STAMP_layout_final     := flow/final.tcl
+STAMP_layout_cts       := flow/cts_pre.tcl flow/cts_post.tcl $(LAYOUT_WORK)/cts_args.txt
+STAMP_layout_route     := tools/route_post.tcl
+STAMP_layout_final     := flow/final.tcl tools/pnr_procs.tcl
 STAMP_layout_stream    := scripts/layout_stream.py
 STAMP_layout_picture   := scripts/layout_picture.tcl
 
 $(BUILD)/stamps/layout_netlist.sha: $(LAYOUT_NETLIST)
+$(BUILD)/stamps/layout_cts.sha: $(LAYOUT_WORK)/cts_args.txt
+
+# The tree's options, kept in a file whose content the tree stage follows
+$(LAYOUT_WORK)/cts_args.txt: FORCE
+	@mkdir -p $(@D)
+	@echo '$(LAYOUT_CTS_ARGS)' > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
 
 $(LAYOUT_RESULTS)/1_2_yosys.v: $(BUILD)/stamps/layout_netlist.sha
 	@mkdir -p $(LAYOUT_RESULTS)
@@ -184,7 +201,7 @@ LAYOUT_GATE_DB ?= $(LAYOUT_FINAL)/ftu.odb
 flow-gate: final
 	@status=0; \
 	 for part in layout $(LAYOUT_MODES); do \
-	    GATE_DB=$(LAYOUT_GATE_DB) GATE_PART=$$part GATE_PENDING=$(abspath signoff/pending) \
+	    GATE_DB=$(LAYOUT_GATE_DB) GATE_PART=$$part GATE_PENDING=$(abspath signoff/pending) GATE_CONFIG=$(abspath signoff/ftu.toml) \
 	        $(LAYOUT_ORFS) run RUN_SCRIPT=$(abspath checks/flow_gate.tcl) \
 	        RUN_LOG_NAME_STEM=gate_$$part > /dev/null 2>&1 || status=1; \
 	    grep -E '^(PASS|OPEN|FAIL|GATE)' $(LAYOUT_LOGS)/gate_$$part.log; \
