@@ -96,13 +96,9 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# Every clock cell is SLVT, and skew is bounded, else the tree builder
-# spends it on timing. In LVT the tree alone took about 300 ps at SS, and
-# the pll_a insertion passed 380 ps. BUFx4 is left out: on routed wires one
-# in the trunk drove 24 fF at a slew of 72 ps and spread the core tree to
-# 85 ps. Repair runs in the hook once the constraints see the tree.
-export CTS_ARGS               = -buf_list "BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL" \
-                                -root_buf BUFx16f_ASAP7_75t_SL -max_skew 50
+# The tree's cells and its skew bound are set with the layout tool's
+# options in the tools' make include. Repair runs in the hook once the
+# constraints see the tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 5
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
@@ -114,4 +110,4 @@ export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 
 # Signals route on M2 to M7, M1 serves pin access, and the reserved M7
 # stripes stay obstructions. Timing is repaired once more on the routed wires.
-export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_post.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/route_post.tcl

@@ -11,9 +11,10 @@ global_connect
 # Nothing is written from a design that fails its own checks. The DEF is
 # written before any extraction, which would drop the router's patches.
 check_placement
-set faults [check_wiring]
+source [file join [file dirname [info script]] .. tools pnr_procs.tcl]
+set faults [wiring_faults]
 if {$faults} {
-    error "final: check_wiring finds $faults faults"
+    error "final: the wiring check finds $faults faults"
 }
 
 set final_dir $::env(FINAL_DIR)

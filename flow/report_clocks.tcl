@@ -6,6 +6,7 @@
 # (STAGE, MODE), since the pll_b and scan_clk trees exist only in theirs.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [info script]] .. tools pnr_procs.tcl]
 read_db $::env(RESULTS_DIR)/$::env(STAGE).odb
 
 set ::clock_tree_built 1
@@ -14,7 +15,7 @@ source $constraints_dir/ftu_$::env(MODE).sdc
 source $::env(LAYER_PARASITICS_FILE)
 
 if {[string match 5_route $::env(STAGE)]} {
-    extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+    extract_routed $::env(RCX_RULES)
 } elseif {[string match 5_* $::env(STAGE)]} {
     estimate_parasitics -global_routing
 } else {

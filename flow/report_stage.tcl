@@ -4,6 +4,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(STAGE).odb $::env(STAGE).sdc
+source [file join [file dirname [info script]] .. tools pnr_procs.tcl]
 
 set report [open $::env(REPORTS_DIR)/$::env(STAGE)_summary.rpt w]
 puts $report "Stage $::env(STAGE)"
@@ -90,7 +91,7 @@ if {[string match "4_*" $::env(STAGE)] || [string match "5_*" $::env(STAGE)]} {
     set_propagated_clock [all_clocks]
 }
 if {$routed} {
-    extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+    extract_routed $::env(RCX_RULES)
 } elseif {[string match "5_*" $::env(STAGE)]} {
     estimate_parasitics -global_routing
 } else {
