@@ -12,7 +12,7 @@ proc cannot_run {reason} {
 
 # Inputs from make flow-gate, which runs the layout part and each mode in a
 # session of its own within the flow's environment
-foreach name {GATE_DB GATE_PART GATE_PENDING SCRIPTS_DIR RCX_RULES} {
+foreach name {GATE_DB GATE_PART GATE_PENDING GATE_CONFIG SCRIPTS_DIR RCX_RULES} {
     if {![info exists ::env($name)]} {
         cannot_run "$name is not set"
     }
@@ -45,6 +45,29 @@ if {[file exists $::env(GATE_PENDING)]} {
         }
     }
     close $channel
+}
+
+# Input ports that the sign-off configuration allows to be unread
+proc allowed_unread_inputs {config} {
+    if {![file exists $config]} {
+        cannot_run "no sign-off configuration $config"
+    }
+    set channel [open $config]
+    set text [read $channel]
+    close $channel
+    set names {}
+    foreach table [regexp -all -inline {\[\[allow\]\](?:(?!\n\[).)*} $text] {
+        if {![regexp {what\s*=\s*"unread_input"} $table]} {
+            continue
+        }
+        if {![regexp {names\s*=\s*\[((?:"[^"]*"|[\s,])*)\]} $table -> list]} {
+            cannot_run "an unread_input entry of $config has no readable names"
+        }
+        foreach {match name} [regexp -all -inline {"([^"]*)"} $list] {
+            lappend names $name
+        }
+    }
+    return $names
 }
 
 proc verdict {item ok detail} {
@@ -171,7 +194,8 @@ if {$part eq "layout"} {
             }
         }
     }
-    set faults [expr {$routed ? [check_wiring] : 0}]
+    source [file join [file dirname [info script]] .. tools pnr_procs.tcl]
+    set faults [expr {$routed ? [wiring_faults] : 0}]
     verdict flow-unrouted [expr {$unrouted == 0 && $faults == 0}] \
         "$unrouted of $nets nets without wire $first, $faults wiring faults"
 
@@ -179,7 +203,7 @@ if {$part eq "layout"} {
     if {$routed} {
         set drc_file [file rootname $::env(GATE_DB)]_gate_drc.rpt
         file delete $drc_file
-        detailed_route -check_only -output_drc $drc_file -verbose 0
+        router_markers_report $drc_file
         set markers 0
         if {[file exists $drc_file]} {
             set channel [open $drc_file]
@@ -229,7 +253,7 @@ if {$part in {fast slow shift}} {
         "[llength $::gate_unmatched] lookups match nothing [join [lrange $::gate_unmatched 0 2] {; }]"
 
     if {$routed} {
-        extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+        extract_routed $::env(RCX_RULES)
     } else {
         estimate_parasitics -placement
     }
@@ -240,15 +264,51 @@ if {$part in {fast slow shift}} {
     set channel [open $setup_file]
     set text [read $channel]
     close $channel
-    set unconstrained 0
-    foreach {match count} [regexp -all -inline {(\d+) unconstrained endpoint} $text] {
-        incr unconstrained $count
+    # OpenSTA also lists an input port that reads nothing, and an endpoint
+    # reached only from an input without a clock, such as a chain head under
+    # set_max_delay in the functional modes. The first passes only where the
+    # sign-off configuration allows the unread input, the second only with a
+    # required time.
+    set lines [split [string trim $text] \n]
+    set announced 0
+    set names {}
+    foreach line $lines {
+        if {[regexp {There are (\d+) unconstrained endpoints} $line -> count]} {
+            set announced $count
+        } elseif {[regexp {^\s+(\S+)$} $line -> name]} {
+            lappend names $name
+        } elseif {[string trim $line] ne ""} {
+            cannot_run "unparsed line of check_setup: $line"
+        }
     }
-    if {$unconstrained == 0 && [string trim $text] ne ""} {
-        set unconstrained [llength [split [string trim $text] \n]]
+    if {$announced != [llength $names]} {
+        cannot_run "check_setup announces $announced unconstrained endpoints and lists [llength $names]"
     }
-    set first [lindex [split [string trim $text] \n] 1]
-    verdict flow-unconstrained-$part [expr {$unconstrained == 0}] "$unconstrained unconstrained endpoints $first"
+    set allowed [allowed_unread_inputs $::env(GATE_CONFIG)]
+    set unconstrained {}
+    set unread 0
+    set bounded 0
+    foreach name $names {
+        set bterm [$block findBTerm $name]
+        if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT"} {
+            set net [$bterm getNet]
+            if {($net eq "NULL" || [llength [$net getITerms]] == 0) && $name in $allowed} {
+                incr unread
+                continue
+            }
+        } else {
+            set pin [get_pins -quiet $name]
+            if {[llength $pin] && [llength [find_timing_paths -to $pin -path_delay max -group_path_count 1]]} {
+                incr bounded
+                continue
+            }
+        }
+        lappend unconstrained $name
+    }
+    set shown [join [lrange $unconstrained 0 2] {, }]
+    verdict flow-unconstrained-$part [expr {[llength $unconstrained] == 0}] \
+        "[llength $unconstrained] unconstrained endpoints[expr {$shown ne {} ? " $shown" : {}}],\
+ $unread allowed unread inputs, $bounded endpoints bounded from inputs without a clock"
 
     # Setup and hold at SS and FF over every path group
     foreach {check delay corner} {setup max slow setup max fast hold min slow hold min fast} {
