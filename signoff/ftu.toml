@@ -39,7 +39,7 @@ name = "fakeram_256x128"
 # ----------------------------------------------------------------------------
 
 [[inserted]]
-hold   = { scan_en = 0, scan_mode = 0 }
+hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after global placement"
