@@ -30,8 +30,9 @@ Interface Specification.
 ==================
 
 The sizing parameter is ``BANKS``, the number of update engines, each of which
-owns one bank of SRAMs. It is planned at 8 and allowed at 4, and it is a power
-of two. The SRAM count and the flow capacity of 4,096 buckets do not depend on
+owns one bank of SRAMs. It was planned at 8 and is allowed from 4 to 8 as a
+power of two. The block is built with 4, the count that comes nearest the
+planned 83,000 cells (85,026 cells against 119,371 with 8, synthesis run r01). The SRAM count and the flow capacity of 4,096 buckets do not depend on
 it, as the table below shows.
 
 .. list-table::

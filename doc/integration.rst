@@ -54,7 +54,7 @@ The signals in the table below are not timed as data in the functional modes.
      - 0
      - driven by the tester in test only
    * - ``BANKS``
-     - 8
+     - 4
      - RTL parameter, fixed when the block is built
 
 4 Reset sequencing

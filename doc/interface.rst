@@ -117,8 +117,9 @@ other.
    * - ``clk_sel``
      - in
      - 1
-     - asynchronous
-     - 0 selects pll_a, 1 selects pll_b (section 13)
+     - asynchronous, static
+     - 0 selects pll_a, 1 selects pll_b, held 16 cycles of the slower PLL
+       clock after each change (section 13)
    * - ``rst_core_n``
      - in
      - 1
@@ -156,7 +157,7 @@ other.
      - scan chain outputs, driven 0 in the RTL, chains inserted in the layout
 
 In functional operation ``scan_mode`` and ``scan_en`` are 0. The top module is
-``ftu`` with the parameter ``BANKS`` (8 by default, 4 allowed).
+``ftu`` with the parameter ``BANKS`` (4 by default, 8 allowed).
 
 3 Descriptor input
 ==================
@@ -458,11 +459,10 @@ therefore found before its age wraps. Without traffic ``now`` does not advance
 and no bucket becomes idle, so software issues a flush on an idle port.
 
 ``STATUS.IDLE`` is 1 when the ingress FIFO's core side is empty, no descriptor is
-between the FIFO read and the engines, and every engine's coalescing queue, RMW
-pipeline and pending scan operation are empty. Software waits for IDLE before a
-flush that must catch all traffic. With ``AGE_EN`` set and a short
-``SCAN_INTERVAL`` a scan operation is nearly always pending, so software clears
-``AGE_EN`` before it waits for IDLE.
+between the FIFO read and the engines, and every engine's coalescing queue and
+RMW pipeline hold no update. Scan operations do not count, so IDLE also rises
+while aging runs. Software waits for IDLE before a flush that must catch all
+traffic.
 
 9 Records and export
 ====================
@@ -737,13 +737,15 @@ released, and it then completes normally.
 13 Clock switching and scan entry
 =================================
 
-``clk_sel`` may change at any time while both PLL clocks run. The switch passes
-only whole pulses and completes within three cycles of the old clock and three
-of the new. The core clock pauses during the switch and nothing is lost, and the
-io and register ports keep working. If ``clk_sel`` changes again before a switch
-completes, the mux ends on its last value. While ``rst_core_n`` is low the mux
-holds both legs off, and after release it starts on the leg that ``clk_sel``
-then selects.
+``clk_sel`` is a static select. It may change while both PLL clocks run, and
+after a change it must hold its new value for 16 cycles of the slower PLL
+clock. The switch passes only whole pulses and completes within three cycles of
+the old clock and three of the new. The core clock pauses during the switch and
+nothing is lost, and the io and register ports keep working. A second change
+inside the 16 cycles is not allowed, because a request still in one leg's
+synchronizer can then open both legs for a cycle. While ``rst_core_n`` is low
+``clk_sel`` may change freely, since the mux holds both legs off, and after
+release it starts on the leg that ``clk_sel`` then selects.
 
 PLL A may be stopped only once the core runs on pll_b, 16 pll_b cycles (20 ns)
 after ``clk_sel`` rises, and it must run again before ``clk_sel`` falls. In the
@@ -873,6 +875,10 @@ of section 6 and the rules that the row gives.
      - Not acknowledged until the core is out of reset, then served with reset
        values.
      - Fixed
-   * - ``clk_sel`` change during a switch or a core reset
-     - The mux ends on the last value of ``clk_sel``.
+   * - ``clk_sel`` change during a switch
+     - Not allowed. ``clk_sel`` holds for 16 cycles of the slower PLL clock
+       after each change (section 13).
+     - None, the case is excluded
+   * - ``clk_sel`` change during a core reset
+     - The mux starts on the value of ``clk_sel`` at release.
      - Fixed
