@@ -46,39 +46,73 @@ CI_LOG         := $(BUILD)/ci
 ci:
 	@mkdir -p $(CI_LOG)
 	@rm -f $(CI_LOG)/*.status
-	-@$(MAKE) --no-print-directory -j2 ci-function ci-synthesis
-	-@$(MAKE) --no-print-directory ci-equivalence
+	-@$(MAKE) --no-print-directory -j2 ci-function ci-implementation
 	@passed=$$(grep -l '^0$$' $(CI_LOG)/*.status | wc -l); \
 	 failed=$$(grep -L '^0$$' $(CI_LOG)/*.status | wc -l); \
 	 for status in $(CI_LOG)/*.status; do \
-	   printf '%-14s %s\n' $$(basename $$status .status) $$(test "$$(cat $$status)" = 0 && echo PASS || echo FAIL); \
+	   printf '%-20s %s\n' $$(basename $$status .status) $$(test "$$(cat $$status)" = 0 && echo PASS || echo FAIL); \
 	 done; \
 	 echo "ci: $$passed passed, $$failed failed"; \
-	 test $$failed -eq 0 -a $$passed -eq 4
+	 test $$failed -eq 0 -a $$passed -eq $(CI_STEPS)
 
 # One step: its output goes to a log and to the console, its exit code to a status file.
 ci_step = { $(2); } > $(CI_LOG)/$(1).log 2>&1; echo $$? > $(CI_LOG)/$(1).status; \
           cat $(CI_LOG)/$(1).log
 
+CI_STEPS := 8
+
 ci-function:
 	@$(call ci_step,function,signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION) -j 4 --out $(BUILD)/signoff/ci-function)
 
-ci-synthesis:
+# Synthesis, the layout through detailed routing with the placement and flow
+# gates, the early sign-off on the placed DEF, and the proofs of the
+# synthesized and the routed netlist against the RTL. A step that fails
+# leaves the later ones to fail on their missing inputs.
+ci-implementation:
 	@$(call ci_step,synthesis,$(MAKE) --no-print-directory synth)
 	@$(call ci_step,engine,$(MAKE) --no-print-directory sim-engine)
-
-# The layout steps stopped at the floorplan's second step on a clean checkout
-# in the last dry run, so they run here apart from the landing checks.
-ci-flow:
-	@mkdir -p $(CI_LOG)
-	@$(call ci_step,placement,$(MAKE) --no-print-directory place)
-	@$(call ci_step,routing,$(MAKE) --no-print-directory flow-gate)
-	@$(call ci_step,early,signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DEF)/3_place.def --out $(BUILD)/signoff/ci-early)
-
-ci-equivalence:
 	@$(call ci_step,equivalence,$(MAKE) --no-print-directory eqcheck)
+	@$(call ci_step,placement,$(MAKE) --no-print-directory place)
+	@$(call ci_step,early,signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DEF)/3_place.def --out $(BUILD)/signoff/ci-early)
+	@$(call ci_step,routing,$(MAKE) --no-print-directory flow-gate)
+	@$(call ci_step,equivalence-final,$(MAKE) --no-print-directory eqcheck \
+	    EQ_NETLIST=$(LAYOUT_FINAL)/ftu.v EQ_DIR=$(BUILD)/eqfinal)
 
-.PHONY: ci ci-function ci-synthesis ci-flow ci-equivalence
+.PHONY: ci ci-function ci-implementation
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Rebuilds what has changed, from synthesis to the GDS, then runs the flow
+# gate, the own measurements and netlist simulations, and the sign-off
+# command. Every step runs after a failure too, and the last lines name
+# each. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_STEPS := $(BUILD)/signoff-steps
+SIGNOFF_OUT   := $(BUILD)/signoff/ftu
+SIGNOFF_FLAGS ?=
+
+signoff_step = { $(2); } > $(SIGNOFF_STEPS)/$(1).log 2>&1; echo $$? > $(SIGNOFF_STEPS)/$(1).status; \
+               tail -25 $(SIGNOFF_STEPS)/$(1).log
+
+signoff:
+	@mkdir -p $(SIGNOFF_STEPS)
+	@rm -f $(SIGNOFF_STEPS)/*.status
+	@$(call signoff_step,synthesis,$(MAKE) --no-print-directory synth)
+	@$(call signoff_step,layout,$(MAKE) --no-print-directory flow-gate)
+	@$(call signoff_step,measurement,$(MAKE) --no-print-directory measure)
+	@$(call signoff_step,switch-ss,$(MAKE) --no-print-directory gatesim-switch GATESIM_CORNER=ss)
+	@$(call signoff_step,switch-ff,$(MAKE) --no-print-directory gatesim-switch GATESIM_CORNER=ff)
+	@$(call signoff_step,scan-shift,$(MAKE) --no-print-directory gatesim-scan GATESIM_CORNER=ss)
+	@$(call signoff_step,reset4,$(MAKE) --no-print-directory reset4)
+	@$(call signoff_step,signoff,signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT))
+	@for status in $(SIGNOFF_STEPS)/*.status; do \
+	   printf '%-14s %s\n' $$(basename $$status .status) $$(test "$$(cat $$status)" = 0 && echo PASS || echo FAIL); \
+	 done
+	@tail -1 $(SIGNOFF_STEPS)/signoff.log
+	@! grep -L '^0$$' $(SIGNOFF_STEPS)/*.status | grep -q .
+
+.PHONY: signoff
 
 # ----------------------------------------------------------------------------
 # Help
