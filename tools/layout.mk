@@ -26,7 +26,7 @@ LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ*
 # 300 ps at SS, and the pll_a insertion passed 380 ps. BUFx4 is left out:
 # on routed wires one in the trunk drove 24 fF at a slew of 72 ps and
 # spread the core tree to 85 ps.
-LAYOUT_CTS_ARGS := -buf_list "BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL" \
+LAYOUT_CTS_ARGS := -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
                    -root_buf BUFx16f_ASAP7_75t_SL -max_skew 50
 
 # The netlist comes from synthesis, and -o keeps the flow from running it again.

@@ -33,9 +33,12 @@ repair_routed_timing \
 # Capture mode
 # In capture every register takes its functional input on one scan_clk
 # edge, so the crossings that the functional constraints leave without a
-# hold check become plain scan_clk paths between the trees. The write
-# pointers into the ingress synchronizer missed hold by 9 ps at FF there.
+# hold check become plain scan_clk paths between the trees. The register
+# port's held request into the core missed hold by 14 ps there.
+# A mode read after the first has no scenes, and goes untimed without them.
 read_sdc -mode capture $::constraints_dir/ftu_capture.sdc
+define_scene capture_slow -mode capture -liberty $::env(SLOW_LIB_FILES)
+define_scene capture_fast -mode capture -liberty $::env(FAST_LIB_FILES)
 set capture_hold_margin 5
 repair_routed_timing \
     -setup_margin 0 \
