@@ -92,6 +92,7 @@ proc verdict {item ok detail} {
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [info script]] .. tools pnr_procs.tcl]
 if {[catch {read_db $::env(GATE_DB)} message]} {
     cannot_run "database unreadable: $message"
 }
@@ -194,7 +195,6 @@ if {$part eq "layout"} {
             }
         }
     }
-    source [file join [file dirname [info script]] .. tools pnr_procs.tcl]
     set faults [expr {$routed ? [wiring_faults] : 0}]
     verdict flow-unrouted [expr {$unrouted == 0 && $faults == 0}] \
         "$unrouted of $nets nets without wire $first, $faults wiring faults"
