@@ -151,8 +151,10 @@ with their fixes and the test or run that covers each.
      - medium
      - An own hold check at SS and FF with scan_clk on all three trees and
        ``scan_en`` low, under the capture constraints, on the routed layout
-       (Architecture, section 10.3).
-     - Open until that check has run on the routed layout.
+       (Architecture, section 10.3). The routed repair also mends hold under
+       the capture constraints.
+     - Own capture hold check on the final DEF: +9.9 ps at FF (layout of
+       commit 14faf3a), after -9.3 ps before the capture repair.
    * - S5
      - With a timeout near 2^15 units, a pause of a few units in traffic lets
        an idle bucket's age jump past 2^15 when traffic resumes. The bit-15
@@ -171,12 +173,19 @@ with their fixes and the test or run that covers each.
      - The scan entry sequence holds ``rst_core_n`` low with ``scan_mode``
        low, then raises ``scan_mode``, then releases ``rst_core_n``
        (Interface Specification, section 13).
-     - Scan entry test with both PLLs stopped and a random clock-mux state
-       (planned).
+     - Scan-mode session of the bench's clock switch run, with both PLLs
+       stopped and a random clock-mux state, and the scan shift simulation
+       on the final netlist.
 
 2 Open items
 ============
 
-Hold in capture (S4) stays open until its own check has run on the routed
-layout. The scan entry test (S6) is planned and has not run. The tests and runs
-named in the table are those of the Architecture, section 10.
+No finding of the table is open. The tests and runs named in the table are
+those of the Architecture, section 10.
+
+One weakness was found later by reasoning about the glitch-free mux. A second
+change of ``clk_sel`` while the first change's request is still in a leg's
+synchronizer can open both legs for a cycle. ``clk_sel`` is therefore a static
+select that holds for 16 cycles of the slower PLL clock after each change
+(Interface Specification, section 13). The bench never changes ``clk_sel``
+inside that time, and nothing in the block checks the rule.
