@@ -80,3 +80,22 @@ for {set x [expr {$column_first - $column}]} {$x < $core_ux} {incr x $column} {
         }
     }
 }
+
+# Edge stripes
+# The grid's stripes leave the partial columns at the core edges short of a
+# third. Each edge gets a stripe from the edge to the outer strap pair, less
+# one M7 pitch, so that a trunk on its last track keeps its spacing to the
+# pads of the via stacks. Abutted copies, mirrored or not, join their edge
+# stripes into one stripe on the common edge, midway between their last
+# grid stripes.
+set m7_pitch    [[$tech findLayer M7] getPitch]
+set strap_first [tcl::mathfunc::min {*}$straps]
+set strap_last  [tcl::mathfunc::max {*}$straps]
+set edge_west   [expr {$strap_first - $strap_half - $m7_pitch}]
+set edge_east   [expr {$strap_last + $strap_half + $m7_pitch}]
+if {$edge_west > $core_lx && $edge_west < [lindex $stripes 0 0]} {
+    set stripes [linsert $stripes 0 [list $core_lx $edge_west]]
+}
+if {$edge_east < $core_ux && $edge_east > [lindex $stripes end 1]} {
+    lappend stripes [list $edge_east $core_ux]
+}

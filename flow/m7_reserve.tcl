@@ -5,7 +5,8 @@
 source [file join [file dirname [info script]] columns.tcl]
 
 # Full-height blockages centred on the column grid, so they cover the bank
-# channels and stay clear of the M5 straps and their via stacks.
+# channels and stay clear of the M5 straps and their via stacks, and two
+# narrower ones at the core edges.
 foreach stripe $stripes {
     lassign $stripe x1 x2
     create_obstruction -layer M7 -region [list \
@@ -29,8 +30,13 @@ foreach x $m7_lines {
         }
     }
 }
-set share [expr {double($reserved) / $total}]
-puts [format "M7 reserved: %d stripes, %d of %d tracks (%.1f%%)" [llength $stripes] $reserved $total [expr {100 * $share}]]
-if {abs($share - $::env(M7_RESERVED)) > 0.02} {
-    error [format "m7_reserve: %.1f%% of the M7 tracks reserved, against %.1f%%" [expr {100 * $share}] [expr {100 * $::env(M7_RESERVED)}]]
+
+# At least the reserved share, counted in whole tracks, and not much more
+set share    [expr {double($reserved) / $total}]
+set required [expr {int(ceil($total * $::env(M7_RESERVED) - 1e-6))}]
+puts [format "M7 reserved: %d stripes, %d of %d tracks (%.1f%%), at least %d" \
+    [llength $stripes] $reserved $total [expr {100 * $share}] $required]
+if {$reserved < $required || $share - $::env(M7_RESERVED) > 0.02} {
+    error [format "m7_reserve: %d of %d M7 tracks reserved (%.1f%%), against at least %d" \
+        $reserved $total [expr {100 * $share}] $required]
 }

@@ -40,8 +40,13 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # Stacks M5 to M8 sit on the straps, outside the reserved stripes. The cut
-# pitches keep V6 and V8 at the deck's spacing.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.08
+# pitches keep V6 and V8 at the deck's spacing. The stack's M6 and M7 pads
+# are as tall as its cut rows, and M6 runs east-west, where the deck allows
+# at most 0.64 um across a wire (M6.W.2). Eight rows give pads of 0.592 and
+# 0.614 um, also clear of the multiples of 64 nm that M6.W.3 forbids. At
+# about 0.01 ohm a cut, the fewer cuts add nothing worth counting to the
+# drop, and the M8 straps keep their full width.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.08 -max_rows 8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ----------------------------------------------------------------------------
