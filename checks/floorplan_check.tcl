@@ -400,7 +400,9 @@ foreach net [$block getNets] {
         }
     }
 }
-verdict keepouts.m7 [expr {abs($share - $target(m7_share)) <= 0.02 && $in_stripes == 0}] \
+# At least a third in whole tracks, and no more than 2% over
+set needed [expr {int(ceil($total * $target(m7_share)))}]
+verdict keepouts.m7 [expr {$reserved >= $needed && $share - $target(m7_share) <= 0.02 && $in_stripes == 0}] \
     [format "%d stripes hold %d of %d M7 tracks (%.1f%%), %d supply shapes inside" [llength $stripes] $reserved $total [expr {100 * $share}] $in_stripes]
 
 # ----------------------------------------------------------------------------
