@@ -66,6 +66,15 @@ edges above the derated capacity (the router had free tracks on each).
      - none
      - router 0, deck 625
      - 16,051 um2 cells, 56,461 um2 die
+   * - r04c
+     - 0ed1449
+     - detailed route, GDS
+     - +18.9
+     - 0
+     - +7.9
+     - 1,393
+     - router 0
+     - 16,422 um2 cells, 68.9% utilization
 
 2 Records
 =========
@@ -73,3 +82,4 @@ edges above the derated capacity (the router had free tracks on each).
 * r01_synthesis_size.rst: the bank count from the first synthesis.
 * r02_first_placement.rst: the first placement, clock tree and global route.
 * full1_signoff.rst: the first whole sign-off run.
+* r04_grid_and_test_modes.rst: the grid and stripe fixes and the test-mode hold repair (r04a to r04c).
