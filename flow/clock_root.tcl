@@ -112,10 +112,10 @@ set flop_off [expr {round(2.0 * $dbu)}]
 # Port buffers
 # A port that switches needs a buffer of its own, and global placement
 # buffers no input under case analysis. pll_a, pll_b and scan_clk get
-# matched SLVT buffers at their pins, which also give the mux flops on the
-# port nets a tree, and clk_sel a plain one. BUFx6f is used because its
-# fall and rise delays differ least (0.9 ps at SS on the whole leg, against
-# 3.0 ps with BUFx4) and it is the fastest.
+# SLVT buffers at their pins, which also give the mux flops on the port
+# nets a tree, and clk_sel a plain one. The PLL buffers are BUFx3, whose
+# high-phase shift is 0.2 ps lower at SS and 0.2 ps higher at FF than
+# BUFx6f's, which leaves the muxes' sum centred at both corners.
 proc buffer_port {block port master} {
     set db  [ord::get_db]
     set net [$block findNet $port]
@@ -137,8 +137,8 @@ proc buffer_port {block port master} {
 
 set clock_cells {}
 lappend clock_cells \
-    [place_fixed $block [buffer_port $block pll_a   BUFx6f_ASAP7_75t_SL] [expr {$centre - $gate_off}] [row_y $block 0]] \
-    [place_fixed $block [buffer_port $block pll_b   BUFx6f_ASAP7_75t_SL] [expr {$centre + $gate_off}] [row_y $block 0]] \
+    [place_fixed $block [buffer_port $block pll_a   BUFx3_ASAP7_75t_SL]  [expr {$centre - $gate_off}] [row_y $block 0]] \
+    [place_fixed $block [buffer_port $block pll_b   BUFx3_ASAP7_75t_SL]  [expr {$centre + $gate_off}] [row_y $block 0]] \
     [place_fixed $block [buffer_port $block scan_clk BUFx6f_ASAP7_75t_SL] [pin_x $block scan_clk] [row_y $block 2]] \
     [place_fixed $block [buffer_port $block clk_sel BUFx2_ASAP7_75t_R]  [pin_x $block clk_sel] [row_y $block 1]]
 
