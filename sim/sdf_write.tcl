@@ -80,6 +80,12 @@ if {$spef ne ""} {
 } elseif {$routed} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+
+    # The extraction stays in the database until it is read back, and the
+    # SDF otherwise carries no wire delay at all.
+    file mkdir $out_dir
+    write_spef $out_dir/ftu_$corner.spef
+    read_spef $out_dir/ftu_$corner.spef
     set wires "parasitics extracted from the routed wires"
 } else {
     source [file dirname [info script]]/../flow/layer_rc.tcl
