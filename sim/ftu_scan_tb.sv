@@ -298,13 +298,15 @@ module ftu_scan_tb;
     rst_reg_n  = 1'b1;
     #10ns;
 
-    // Scan clock mux takes its leg
+    // Scan clock mux takes its leg. The first stream bit goes on at the last
+    // falling edge, half a period ahead of the edge that shifts it in: set
+    // at that edge itself, it raced the clock tree and was lost once the
+    // routed wires delayed scan_in.
     for (int n = 0; n < WARM_UP; n++)
-      cycle(1'b1, 1'b1, '0, seen);
+      cycle(1'b1, 1'b1, n == WARM_UP - 1 ? stream_bits(0) : '0, seen);
 
     // Shift, every output bit compared once the chain holds known bits. The
     // last shift leaves scan_en and rst_core_n low for the capture edge.
-    scan_in = stream_bits(0);
     for (shifts = 0; shifts < 2 * LONGEST; shifts++) begin
       if (shifts == 2 * LONGEST - 1)
         cycle(1'b0, 1'b0, stream_bits(shifts + 1), seen);
