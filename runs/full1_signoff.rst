@@ -1,6 +1,6 @@
-=================================
+===================================
 Run full1: First whole sign-off run
-=================================
+===================================
 
 1 Run
 =====
@@ -19,7 +19,7 @@ The verdict line reads::
 =====================
 
 The failures are listed in the table below with their cause and the fix that
-followed or is open.
+followed, with its commit. Each fix was judged again in the whole run full2.
 
 .. list-table::
    :header-rows: 1
@@ -35,27 +35,27 @@ followed or is open.
    * - structure
      - 24 unread inputs not listed
      - reserved descriptor bits and unused register bits
-     - allowances with reasons, open
+     - allowances with reasons (8011539)
    * - crossings
      - 29,409 crossings with no entry
      - no crossing entries yet
-     - entries by scheme, open
+     - entries by scheme (8011539)
    * - drc
      - 625 of M6.W.2 (max vertical width of M6, 640 nm)
      - M6 pads of the M5-to-M8 via stacks where M5 straps cross the M8 mesh
-     - open
+     - stacks of at most eight cut rows (f69826f, run r04)
    * - slack
      - hold/shift/SS -67.5 ps, scan_in[4] to a FIFO flop's SI
      - scan input paths not hold-repaired in shift mode
-     - open
+     - hold repair in the test modes on the routed wires (0142523, 0ed1449)
    * - clocks
      - pll_b, scan_clk drive 3 registers with no tree between
      - the mux legs' own synchronizer flops hang on the raw clock port
-     - open
+     - port buffers at the clock pins (0142523)
    * - electrical
      - clk_sel, pll_b, scan_in[4], scan_in[6], scan_in[9] have no port buffer
      - the clock port was kept bufferless for insertion delay, and three scan inputs lost their buffers in repair
-     - open
+     - port buffers placed and kept (0142523)
    * - record
      - runs/signoff.csv has no row
      - no run has been recorded

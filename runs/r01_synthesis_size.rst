@@ -1,6 +1,6 @@
-==========================================
+===========================================
 Run r01: First synthesis and the bank count
-==========================================
+===========================================
 
 1 Purpose
 =========

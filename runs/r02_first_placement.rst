@@ -1,6 +1,6 @@
-=======================================
+=============================================
 Run r02: First placement of the 4-bank design
-=======================================
+=============================================
 
 1 Purpose
 =========
