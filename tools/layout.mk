@@ -30,7 +30,10 @@ LAYOUT_CTS_ARGS := -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_AS
                    -root_buf BUFx16f_ASAP7_75t_SL -max_skew 50
 
 # The netlist comes from synthesis, and -o keeps the flow from running it again.
-LAYOUT_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's make runs one job at a time even under a parallel make, such as
+# the landing checks: its stage .sdc files come from the .odb rules, and a
+# parallel make stops at the floorplan for want of 2_1_floorplan.sdc.
+LAYOUT_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(abspath $(LAYOUT_CONFIG)) \
     WORK_HOME=$(LAYOUT_WORK) \
     OPENROAD_EXE=$(LAYOUT_PNR) \
