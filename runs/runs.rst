@@ -75,6 +75,15 @@ edges above the derated capacity (the router had free tracks on each).
      - 1,393
      - router 0
      - 16,422 um2 cells, 68.9% utilization
+   * - full2
+     - ca1b3de
+     - sign-off (PASS)
+     - +31.7
+     - 0
+     - +7.5
+     - 1,393 (global route)
+     - router 0, deck 0
+     - 16,131 um2 cells, 56,461 um2 die
 
 2 Records
 =========
@@ -83,3 +92,7 @@ edges above the derated capacity (the router had free tracks on each).
 * r02_first_placement.rst: the first placement, clock tree and global route.
 * full1_signoff.rst: the first whole sign-off run.
 * r04_grid_and_test_modes.rst: the grid and stripe fixes and the test-mode hold repair (r04a to r04c).
+* full2_signoff.rst: the second whole sign-off run, SIGNOFF PASS.
+
+runs/signoff.csv holds the main figures of full2, written by the sign-off
+command with ``--record``.
