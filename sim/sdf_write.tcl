@@ -99,7 +99,41 @@ if {$spef ne ""} {
 
 file mkdir $out_dir
 write_verilog -remove_cells {TAPCELL_* FILLER* DECAP*} $out_dir/ftu.v
-write_sdf -digits 5 -no_timestamp $out_dir/ftu_$corner.sdf
+write_sdf -digits 5 -no_timestamp $out_dir/ftu_$corner.partial.sdf
+
+# Clock port wires
+# The timer puts part of the driving cell's delay on the wire from each port
+# to its loads, and the driving cell rises and falls unequally (0.33 ps at
+# SS from pll_a to its buffer), while the testbench drives the pins with
+# clean edges. Each clock port's wire delay is therefore written as the mean
+# of its rise and fall, else the simulation shortens every high phase by
+# the driver's asymmetry. The loads keep the driving cell's slews.
+set clock_ports {pll_a pll_b scan_clk clk_io clk_reg}
+set triple {\(([-0-9.]*)::([-0-9.]*)\)}
+set input  [open $out_dir/ftu_$corner.partial.sdf]
+set output [open $out_dir/ftu_$corner.sdf w]
+set evened 0
+while {[gets $input line] >= 0} {
+    if {[regexp "^(\\s*\\(INTERCONNECT (\\S+) \\S+ )$triple $triple\\)\$" $line -> head port \
+            rise_min rise_max fall_min fall_max] && $port in $clock_ports} {
+        set low  [format %.5f [expr {($rise_min + $fall_min) / 2.0}]]
+        set high [format %.5f [expr {($rise_max + $fall_max) / 2.0}]]
+        set line "${head}(${low}::${high}) (${low}::${high}))"
+        incr evened
+    }
+    puts $output $line
+    if {$line eq " )"} {
+        break
+    }
+}
+fcopy $input $output
+close $input
+close $output
+file delete $out_dir/ftu_$corner.partial.sdf
+if {$evened < [llength $clock_ports]} {
+    puts "ERROR sdf_write: $evened clock port wires found, expected at least [llength $clock_ports]"
+    exit 1
+}
 
 set label [open $out_dir/ftu_$corner.label w]
 puts $label "[file tail $layout] at $library_corner, $wires"
