@@ -94,7 +94,10 @@ in the table below.
      - 5.8%, 33.5%, +9.0 ps
    * - switching simulation, shortest mux output pulse
      - 369.78 ps at the first mux at SS (miss), 370.25 ps at the root; 370.07
-       and 370.15 ps at FF; switches within 4.9 pll_b cycles
+       and 370.15 ps at FF; switches within 4.9 pll_b cycles. With the SDF of
+       commit 62a7bab, which writes each clock port's wire delay as the mean
+       of its rise and fall: 370.11 and 370.12 ps at SS, 370.14 and 370.22 ps
+       at FF
    * - scan shift simulation at SS
      - passes, 48 chains, longest 497 (after the bench fix of commit a12fe30)
    * - four-state reset run
