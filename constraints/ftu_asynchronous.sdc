@@ -39,12 +39,17 @@ set_false_path -hold -from [get_ports clk_sel]
 # Clock muxes
 # ----------------------------------------------------------------------------
 
-# A leg's enable synchronizer samples the other leg's state, which runs on the
-# other clock; the shortest source is pll_a.
-set mux_legs_on   [get_pins {u_clocking.u_pll_mux.u_leg*_on/CLK u_clocking.u_scan_mux.u_leg*_on/CLK}]
-set mux_legs_sync [get_pins {u_clocking.u_pll_mux.u_leg*_sync/D u_clocking.u_scan_mux.u_leg*_sync/D}]
-set_max_delay $pll_a_bit_bound -ignore_clock_latency -from $mux_legs_on -to $mux_legs_sync
-set_false_path -hold -from $mux_legs_on -to $mux_legs_sync
+# A leg's request is sampled twice, by its synchronizer and its confirm flop,
+# and it holds the state of every stage of the other leg, which runs on the
+# other clock. The shortest source is pll_a.
+foreach mux {u_pll_mux u_scan_mux} {
+    foreach {source sink} {0 1 1 0} {
+        set leg_stages   [get_pins "u_clocking.$mux.u_leg${source}_sync/CLK u_clocking.$mux.u_leg${source}_confirm/CLK u_clocking.$mux.u_leg${source}_enable/CLK u_clocking.$mux.u_leg${source}_on/CLK"]
+        set leg_samplers [get_pins "u_clocking.$mux.u_leg${sink}_sync/D u_clocking.$mux.u_leg${sink}_confirm/D"]
+        set_max_delay $pll_a_bit_bound -ignore_clock_latency -from $leg_stages -to $leg_samplers
+        set_false_path -hold -from $leg_stages -to $leg_samplers
+    }
+}
 
 # Clock status from the PLL mux's pll_b leg, whose flops run on pll_b in
 # every mode, into a two-flop synchronizer on the core clock. In slow mode

@@ -11,30 +11,40 @@ module ftu_clock_gfmux (
     output wire leg1_on
 );
 
-    // Each leg has three unscanned flops on its own clock: two synchronize
-    // the request and drive the gate enable, the third reports the leg off
-    // only after the gate's latch has closed, so the other leg cannot start
-    // while a last pulse is still high. The flop has only an inverted output,
-    // so the stages alternate in polarity and are cleared by preset or clear.
+    // Each leg has four unscanned flops on its own clock. The first two
+    // sample the request twice, the third drives the gate enable, and the
+    // fourth reports the leg off only after the gate's latch has closed, so
+    // the other leg cannot start while a last pulse is still high. The flop
+    // has only an inverted output, so the stages alternate in polarity and
+    // are cleared by preset or clear.
     wire clear_n;
     wire leg0_request;
     wire leg1_request;
     wire leg0_sync_qn;
     wire leg1_sync_qn;
+    wire leg0_confirm_qn;
+    wire leg1_confirm_qn;
     wire leg0_enable_qn;
     wire leg1_enable_qn;
     wire leg0_on;
+    wire leg0_busy;
+    wire leg1_busy;
     wire leg0_gated;
     wire leg1_gated;
     wire merged_n;
 
     assign clear_n = ~clear;
 
-    // Leg requests. A change of select must stay until the switch it starts
-    // has completed, because a second change while a request is still in a
-    // synchronizer can open both legs for a cycle.
-    assign leg0_request = ~select & ~leg1_on;
-    assign leg1_request =  select & ~leg0_on;
+    // Leg requests. A leg requests only while every stage of the other leg
+    // is clear, and opens only if its request still holds one cycle after
+    // the first sample. A select that changes back in mid-switch can then
+    // start both legs' synchronizers within a clock-to-output time of each
+    // other, but each leg's second sample sees the other leg busy, so both
+    // drop and the leg that select names starts again alone.
+    assign leg0_busy    = leg0_sync_qn | leg0_confirm_qn | ~leg0_enable_qn | leg0_on;
+    assign leg1_busy    = leg1_sync_qn | leg1_confirm_qn | ~leg1_enable_qn | leg1_on;
+    assign leg0_request = ~select & ~leg1_busy;
+    assign leg1_request =  select & ~leg0_busy;
 
     // Leg 0 flops
     DFFASRHQNx1_ASAP7_75t_L u_leg0_sync (
@@ -45,9 +55,17 @@ module ftu_clock_gfmux (
         .QN     (leg0_sync_qn)
     );
 
+    DFFASRHQNx1_ASAP7_75t_L u_leg0_confirm (
+        .CLK    (clk0),
+        .D      (~(leg0_sync_qn & leg0_request)),
+        .SETN   (clear_n),
+        .RESETN (1'b1),
+        .QN     (leg0_confirm_qn)
+    );
+
     DFFASRHQNx1_ASAP7_75t_L u_leg0_enable (
         .CLK    (clk0),
-        .D      (leg0_sync_qn),
+        .D      (leg0_confirm_qn),
         .SETN   (1'b1),
         .RESETN (clear_n),
         .QN     (leg0_enable_qn)
@@ -70,9 +88,17 @@ module ftu_clock_gfmux (
         .QN     (leg1_sync_qn)
     );
 
+    DFFASRHQNx1_ASAP7_75t_L u_leg1_confirm (
+        .CLK    (clk1),
+        .D      (~(leg1_sync_qn & leg1_request)),
+        .SETN   (clear_n),
+        .RESETN (1'b1),
+        .QN     (leg1_confirm_qn)
+    );
+
     DFFASRHQNx1_ASAP7_75t_L u_leg1_enable (
         .CLK    (clk1),
-        .D      (leg1_sync_qn),
+        .D      (leg1_confirm_qn),
         .SETN   (1'b1),
         .RESETN (clear_n),
         .QN     (leg1_enable_qn)

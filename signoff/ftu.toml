@@ -161,17 +161,22 @@ reason = "core side of the io and reg crossings out of reset, a level that holds
 
 [[crossing]]
 scheme   = "synchroniser"
-from     = ["u_clocking.u_pll_mux.u_leg0_on", "u_clocking.u_pll_mux.u_leg1_on"]
-to       = ["u_clocking.u_pll_mux.u_leg0_sync", "u_clocking.u_pll_mux.u_leg1_sync"]
+from     = ["u_clocking.u_pll_mux.u_leg0_sync", "u_clocking.u_pll_mux.u_leg0_confirm",
+            "u_clocking.u_pll_mux.u_leg0_enable", "u_clocking.u_pll_mux.u_leg0_on",
+            "u_clocking.u_pll_mux.u_leg1_sync", "u_clocking.u_pll_mux.u_leg1_confirm",
+            "u_clocking.u_pll_mux.u_leg1_enable", "u_clocking.u_pll_mux.u_leg1_on"]
+to       = ["u_clocking.u_pll_mux.u_leg0_sync", "u_clocking.u_pll_mux.u_leg0_confirm",
+            "u_clocking.u_pll_mux.u_leg1_sync", "u_clocking.u_pll_mux.u_leg1_confirm"]
 gated_by = ["clk_sel"]
-reason   = "PLL mux leg-on flag into the other leg's enable synchronizer, so a leg opens only after the other is seen off"
+reason   = "PLL mux leg state into the other leg's request samplers, so a leg opens only after every stage of the other is seen clear"
 
 [[crossing]]
 scheme   = "synchroniser"
-from     = ["u_clocking.u_scan_mux.u_leg1_on"]
-to       = ["u_clocking.u_scan_mux.u_leg0_sync"]
+from     = ["u_clocking.u_scan_mux.u_leg1_sync", "u_clocking.u_scan_mux.u_leg1_confirm",
+            "u_clocking.u_scan_mux.u_leg1_enable", "u_clocking.u_scan_mux.u_leg1_on"]
+to       = ["u_clocking.u_scan_mux.u_leg0_sync", "u_clocking.u_scan_mux.u_leg0_confirm"]
 gated_by = ["scan_mode"]
-reason   = "scan_clk leg-on flag of the core mux into the PLL leg's enable synchronizer; held off while scan_mode is 0"
+reason   = "scan_clk leg state of the core mux into the PLL leg's request samplers; held off while scan_mode is 0"
 
 [[crossing]]
 scheme = "synchroniser"
