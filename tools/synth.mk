@@ -50,7 +50,7 @@ EQ_LIBS    := $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ_$(vt)_SS_nldm_220123
                 AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz, \
                 $(NLDM_DIR)/asap7sc7p5t_$(group))) $(NLDM_DIR)/fakeram_256x128.lib
 
-eqcheck: $(EQ_NETLIST)
+equivalence: $(EQ_NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top ftu $(if $(BANKS),-G BANKS=$(BANKS)) --ignore-assertions --threads $(THREADS) \
@@ -66,4 +66,4 @@ eqcheck: $(EQ_NETLIST)
 
 FORCE:
 
-.PHONY: synth eqcheck FORCE
+.PHONY: synth equivalence FORCE
