@@ -71,11 +71,11 @@ ci-function:
 ci-implementation:
 	@$(call ci_step,synthesis,$(MAKE) --no-print-directory synth)
 	@$(call ci_step,engine,$(MAKE) --no-print-directory sim-engine)
-	@$(call ci_step,equivalence,$(MAKE) --no-print-directory eqcheck)
+	@$(call ci_step,equivalence,$(MAKE) --no-print-directory equivalence)
 	@$(call ci_step,placement,$(MAKE) --no-print-directory place)
 	@$(call ci_step,early,signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DEF)/3_place.def --out $(BUILD)/signoff/ci-early)
 	@$(call ci_step,routing,$(MAKE) --no-print-directory flow-gate)
-	@$(call ci_step,equivalence-final,$(MAKE) --no-print-directory eqcheck \
+	@$(call ci_step,equivalence-final,$(MAKE) --no-print-directory equivalence \
 	    EQ_NETLIST=$(LAYOUT_FINAL)/ftu.v EQ_DIR=$(BUILD)/eqfinal)
 
 .PHONY: ci ci-function ci-implementation
