@@ -14,7 +14,10 @@ repair_routed_timing \
     -hold_margin  $hold_margin \
     -extract_args [list -ext_model_file $::env(RCX_RULES)]
 
-# Test modes beside the fast one
+# Slow and test modes beside the fast one
+# In slow mode the clock status path from the pll_b leg into the core's
+# synchronizer is a path inside pll_b, launched ahead of the tree, and only
+# this repair pads it for hold.
 # The chain heads take scan_in, which the functional constraints leave
 # without a hold check, and in shift every register runs on scan_clk. In
 # capture every register takes its functional input on one scan_clk edge,
@@ -28,7 +31,7 @@ repair_routed_timing \
 set ::clock_tree_built 1
 set ::constraints_dir [file normalize [file join [file dirname [info script]] .. constraints]]
 read_sdc -mode fast $::constraints_dir/ftu_fast.sdc
-foreach mode {shift capture} {
+foreach mode {slow shift capture} {
     read_sdc -mode $mode $::constraints_dir/ftu_$mode.sdc
     define_scene ${mode}_slow -mode $mode -liberty $::env(SLOW_LIB_FILES)
     define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIB_FILES)
