@@ -53,11 +53,12 @@ foreach mux {u_pll_mux u_scan_mux} {
 
 # Clock status from the PLL mux's pll_b leg, whose flops run on pll_b in
 # every mode, into a two-flop synchronizer on the core clock. In slow mode
-# both ends run on pll_b, the launch ahead of the tree, so the hold check
-# falls inside one clock. It is cut because a hold miss only lets the first
-# stage take the new state one edge early or go metastable, which the second
-# stage resolves as in fast mode, and the bit is a status level that changes
-# only in a switch. scripts/measure/status_sync.tcl checks on the layout that
-# the first stage drives the second alone.
-set_max_delay $pll_b_bit_bound -ignore_clock_latency -from [get_pins u_clocking.u_pll_mux.u_leg1_on/CLK] -to [get_pins u_regs.u_clock_sync.stage1*/D]
-set_false_path -hold -from [get_pins u_clocking.u_pll_mux.u_leg1_on/CLK] -to [get_pins u_regs.u_clock_sync.stage1*/D]
+# both ends run on pll_b, the launch ahead of the tree, so the path is timed
+# for hold as any path inside pll_b and the flow pads it. In the other modes
+# it is a crossing.
+set clock_status_launch  [get_pins u_clocking.u_pll_mux.u_leg1_on/CLK]
+set clock_status_capture [get_pins u_regs.u_clock_sync.stage1*/D]
+set_max_delay $pll_b_bit_bound -ignore_clock_latency -from $clock_status_launch -to $clock_status_capture
+if {$core_clock ne "pll_b"} {
+    set_false_path -hold -from $clock_status_launch -to $clock_status_capture
+}
