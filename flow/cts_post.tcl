@@ -242,19 +242,24 @@ foreach item $hung {
 # Scan clock legs
 # ----------------------------------------------------------------------------
 
-# In shift mode scan_clk reaches all three trees, and the io and reg trees
-# are far shorter than the core tree behind two muxes. Each of their
-# scan_clk legs gets a chain of LVT buffers, so that the mean arrival of its
-# registers meets that of the core registers. The arrivals come from the
-# functional clocks, whose trees below the muxes scan_clk shares: the core
-# tree as pll_a reaches it, less pll_a's way into the scan mux, plus
-# scan_clk's way into its other leg.
+# In shift mode scan_clk reaches all three trees, and one skew bound holds
+# over them. The io and reg trees are far shorter than the core tree behind
+# two muxes, so each of their scan_clk legs gets a chain of LVT buffers that
+# puts the middle of its registers' arrival window on the middle of the core
+# tree's window. Matching the means instead left the reg tree's one-point
+# window outside the core window. The windows come from the functional
+# clocks, whose trees below the muxes scan_clk shares: a tree's window as
+# its functional clock reaches it, less that clock's arrival at its mux leg,
+# plus scan_clk's arrival at the mux's other leg. Every leg keeps at least
+# one buffer, so that the functional modes' constant on the mux's scan_clk
+# pin holds that pin's own net and never the scan_clk net of the core mux's
+# leg flops.
 set leg_buffer BUFx2_ASAP7_75t_L
 
-proc tree_mean {tree_root} {
-    set net [[[ord::get_db_block] findInst $tree_root] findITerm Y]
-    set sum 0.0
-    set count 0
+proc tree_window {tree_root output} {
+    set net [[[ord::get_db_block] findInst $tree_root] findITerm $output]
+    set earliest ""
+    set latest ""
     set queue [list [$net getNet]]
     while {[llength $queue]} {
         set net [lindex $queue 0]
@@ -266,27 +271,43 @@ proc tree_mean {tree_root} {
             set inst [$iterm getInst]
             set master [$inst getMaster]
             if {[regexp {^(BUF|ICG)} [$master getName]]} {
-                set output [expr {[regexp {^ICG} [$master getName]] ? "GCLK" : "Y"}]
-                lappend queue [[$inst findITerm $output] getNet]
+                set output_pin [expr {[regexp {^ICG} [$master getName]] ? "GCLK" : "Y"}]
+                lappend queue [[$inst findITerm $output_pin] getNet]
             } elseif {[$master isBlock] || [regexp {^(SDF|DFF)} [$master getName]]} {
-                set sum [expr {$sum + [pin_arrival [sta_name [$inst getName]]/[[$iterm getMTerm] getName]]}]
-                incr count
+                set arrival [pin_arrival [sta_name [$inst getName]]/[[$iterm getMTerm] getName]]
+                if {$earliest eq "" || $arrival < $earliest} {
+                    set earliest $arrival
+                }
+                if {$latest eq "" || $arrival > $latest} {
+                    set latest $arrival
+                }
             }
         }
     }
-    return [expr {$sum / $count}]
+    if {$earliest eq ""} {
+        error "cts_post: no registers below $tree_root"
+    }
+    return [list $earliest $latest]
 }
 
-set scan_entry [expr {[pin_arrival u_clocking.u_scan_mux.u_leg1_gate/CLK] - [pin_arrival u_clocking.u_scan_mux.u_leg0_gate/CLK]}]
-set core_scan  [expr {[tree_mean u_clocking.u_scan_mux.u_out] + $scan_entry}]
+proc scan_window {tree_root output functional_leg scan_leg} {
+    set offset [expr {[pin_arrival $scan_leg] - [pin_arrival $functional_leg]}]
+    return [lmap arrival [tree_window $tree_root $output] {expr {$arrival + $offset}}]
+}
+
+proc window_middle {window} {
+    return [expr {([lindex $window 0] + [lindex $window 1]) / 2.0}]
+}
+
+set core_window [scan_window u_clocking.u_scan_mux.u_out Y \
+    u_clocking.u_scan_mux.u_leg0_gate/CLK u_clocking.u_scan_mux.u_leg1_gate/CLK]
+puts [format "CTS post: scan_clk window of the core tree %6.1f to %6.1f ps" {*}$core_window]
 
 set leg_buffers {}
 foreach mux {u_clocking.u_io_mux u_clocking.u_reg_mux} {
     set mux_inst [$block findInst $mux.u_mux]
-    set tree_scan [expr {[tree_mean $mux.u_mux] - [pin_arrival $mux.u_mux/A1] \
-        + [pin_arrival u_clocking.u_scan_mux.u_leg1_gate/CLK]}]
-    set needed [expr {$core_scan - $tree_scan}]
-    set start  [pin_arrival u_clocking.u_scan_mux.u_leg1_gate/CLK]
+    set before [scan_window $mux.u_mux Y $mux.u_mux/A1 $mux.u_mux/B1]
+    set needed [expr {[window_middle $core_window] - [window_middle $before]}]
     lassign [$mux_inst getLocation] x y
     set added 0.0
     set count 0
@@ -299,14 +320,17 @@ foreach mux {u_clocking.u_io_mux u_clocking.u_reg_mux} {
         [$block findInst [get_full_name $buffer]] setDoNotTouch 1
         lappend leg_buffers $buffer
         incr count
-        set last [expr {[pin_arrival [get_full_name $buffer]/Y] - $start}]
-        if {$last >= $needed - ($last - $added) / 2} {
+        estimate_parasitics -placement
+        set last [expr {[window_middle [scan_window $mux.u_mux Y $mux.u_mux/A1 $mux.u_mux/B1]] - [window_middle $before]}]
+        if {$last >= $needed - ($last - $added) / 2 || $needed <= 0} {
             set added $last
             break
         }
         set added $last
     }
-    puts [format "CTS post: scan_clk leg of %-22s %2d buffers, %5.1f ps for %5.1f ps" $mux $count $added $needed]
+    set after [scan_window $mux.u_mux Y $mux.u_mux/A1 $mux.u_mux/B1]
+    puts [format "CTS post: scan_clk leg of %-22s %2d buffers, %5.1f ps for %5.1f ps, window %6.1f to %6.1f ps" \
+        $mux $count $added $needed {*}$after]
 }
 
 # ----------------------------------------------------------------------------
