@@ -5,6 +5,31 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 
+# Vt flavours of the clock root cells from the trim, each of the same
+# footprint and pins, so no wire moves
+set db [ord::get_db]
+set block [ord::get_db_block]
+set channel [open $::env(ROOT_SWAPS)]
+foreach line [split [string trim [read $channel]] "\n"] {
+    if {$line eq ""} {
+        continue
+    }
+    lassign $line name master_name
+    set inst   [$block findInst $name]
+    set master [$db findMaster $master_name]
+    if {[llength $line] != 2 || $inst eq "NULL" || $master eq "NULL"} {
+        error "final: root swap '$line' names no instance or master"
+    }
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    if {![$inst swapMaster $master]} {
+        error "final: $name cannot take $master_name"
+    }
+    $inst setDoNotTouch $kept
+    puts "Final: $name is $master_name"
+}
+close $channel
+
 # Supply pins of the cells that repair, the tree and the fillers added
 global_connect
 
