@@ -164,10 +164,31 @@ route: $(LAYOUT_DEF)/5_route.def $(LAYOUT_REPORTS)/5_route_summary.rpt $(LAYOUT_
 # Final database, DEF, GDS and picture
 # ----------------------------------------------------------------------------
 
+# Vt flavours of the clock root cells, picked on the routed layout so that
+# the high phase keeps its width through both muxes. The four trial runs
+# (pll_a in fast mode, pll_b in slow mode, each at SS and FF) read one SPEF.
+LAYOUT_TRIM    := $(LAYOUT_WORK)/trim
+LAYOUT_TRIMS   := fast_slow fast_fast slow_slow slow_fast
+STAMP_layout_trim := flow/root_trim.tcl flow/root_pick.tcl scripts/measure/load.tcl scripts/measure/parasitics.tcl
+
+$(LAYOUT_TRIM)/root_swaps.txt: $(LAYOUT_DEF)/5_route.def $(BUILD)/stamps/layout_trim.sha
+	rm -rf $(LAYOUT_TRIM)
+	mkdir -p $(LAYOUT_TRIM)
+	MEASURE_DEF=$< MEASURE_CORNERS=slow MEASURE_SPEF_DIR=$(LAYOUT_TRIM)/spef \
+	    $(LAYOUT_VIEWER) -threads $(THREADS) -exit -no_init scripts/measure/parasitics.tcl > $(LAYOUT_TRIM)/parasitics.log 2>&1
+	for trial in $(LAYOUT_TRIMS); do \
+	    MEASURE_DEF=$< MEASURE_MODE=$${trial%_*} MEASURE_CORNERS=$${trial#*_} MEASURE_SPEF_DIR=$(LAYOUT_TRIM)/spef \
+	    TRIM_TABLE=$(LAYOUT_TRIM)/$$trial.tsv TRIM_DEPTH=2 \
+	    $(LAYOUT_VIEWER) -threads 2 -exit -no_init flow/root_trim.tcl > $(LAYOUT_TRIM)/$$trial.log 2>&1 & \
+	done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	if [ $$status -ne 0 ]; then grep -h 'MEASURE-ERROR\|ERROR' $(LAYOUT_TRIM)/*.log; exit 1; fi
+	tclsh flow/root_pick.tcl $@ $(foreach trial,$(LAYOUT_TRIMS),$(LAYOUT_TRIM)/$(trial).tsv) | tee $(LAYOUT_TRIM)/pick.log
+
 # The sign-off configuration reads ftu.def and ftu.gds from here.
-$(LAYOUT_FINAL)/ftu.def: $(LAYOUT_RESULTS)/5_route.odb $(BUILD)/stamps/layout_final.sha
+$(LAYOUT_FINAL)/ftu.def: $(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_TRIM)/root_swaps.txt $(BUILD)/stamps/layout_final.sha
 	@mkdir -p $(LAYOUT_FINAL)
-	FINAL_DIR=$(LAYOUT_FINAL) $(LAYOUT_ORFS) run \
+	FINAL_DIR=$(LAYOUT_FINAL) ROOT_SWAPS=$(LAYOUT_TRIM)/root_swaps.txt $(LAYOUT_ORFS) run \
 	    RUN_SCRIPT=$(abspath flow/final.tcl) RUN_LOG_NAME_STEM=6_final > /dev/null
 
 # GDS from KLayout with the platform's layer map, the kit's cells as
