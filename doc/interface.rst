@@ -117,9 +117,9 @@ other.
    * - ``clk_sel``
      - in
      - 1
-     - asynchronous, static
-     - 0 selects pll_a, 1 selects pll_b, held 16 cycles of the slower PLL
-       clock after each change (section 13)
+     - asynchronous
+     - 0 selects pll_a, 1 selects pll_b, may change at any time while both
+       PLL clocks run (section 13)
    * - ``rst_core_n``
      - in
      - 1
@@ -737,20 +737,81 @@ released, and it then completes normally.
 13 Clock switching and scan entry
 =================================
 
-``clk_sel`` is a static select. It may change while both PLL clocks run, and
-after a change it must hold its new value for 16 cycles of the slower PLL
-clock. The switch passes only whole pulses and completes within three cycles of
-the old clock and three of the new. The core clock pauses during the switch and
-nothing is lost, and the io and register ports keep working. A second change
-inside the 16 cycles is not allowed, because a request still in one leg's
-synchronizer can then open both legs for a cycle. While ``rst_core_n`` is low
-``clk_sel`` may change freely, since the mux holds both legs off, and after
-release it starts on the leg that ``clk_sel`` then selects.
+``clk_sel`` selects the core clock in the functional modes. It may change at
+any time while both PLL clocks run, also back while a switch that an earlier
+change started is still in progress, and any number of times. The core clock
+settles on the PLL clock that the last value of ``clk_sel`` selects. The core
+clock pauses during a switch and nothing is lost, and the io and register ports
+keep working. While ``rst_core_n`` is low ``clk_sel`` may change freely, since
+the mux holds both legs off, and after release the mux starts on the leg that
+``clk_sel`` then selects.
+
+Each leg of the glitch-free mux has four flops on its own clock, named sync,
+confirm, enable and on. A leg requests only while ``clk_sel`` names it and every
+flop of the other leg is clear. It opens only if its request still holds at the
+confirm sample, one edge after the sync sample. The steps of a switch are given
+in the table below. Edges of the old clock are counted from the first edge that
+takes the change, and edges of the new clock from the first edge after the old
+leg is clear.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Edge
+     - Step
+   * - old
+     - 1
+     - The sync and confirm flops clear.
+   * - old
+     - 2
+     - The enable flop clears. The pulse that starts at this edge is the last
+       pulse of the old clock, and the gate's latch closes in the low phase
+       after it.
+   * - old
+     - 3
+     - The on flag clears, and the old leg is clear.
+   * - new
+     - 1
+     - The sync flop takes the request.
+   * - new
+     - 2
+     - The confirm flop takes the request a second time.
+   * - new
+     - 3
+     - The enable flop sets, and the gate's latch opens in the low phase after
+       this edge.
+   * - new
+     - 4
+     - The first whole pulse of the new clock passes, and the on flag sets.
+
+Both requests are taken asynchronously, and a change that falls inside a
+flop's setup window is taken one edge later. A switch therefore completes
+within four cycles of the old clock followed by five of the new, counted from
+the change of ``clk_sel``. From fast to slow that is at most 9.2 ns
+(4 x 0.7407 ns + 5 x 1.25 ns), and from slow to fast at most 8.7 ns, which is
+7.4 and 7.0 pll_b cycles. Between the last pulse of the old clock and the first
+pulse of the new one the core clock is held low.
+
+When ``clk_sel`` changes back during a switch, a leg whose request has fallen
+clears within the same three edges of its own clock, or four with the setup
+window, and the other leg does not request before then. The two legs are
+therefore never on together, and the core clock carries whole pulses of one
+PLL clock at a time. While ``clk_sel`` keeps changing, a leg that turns off
+still gives the pulses of its edges 1 and 2 in the table, and a leg that was on
+may turn off and open again, so that the core clock pauses and resumes on the
+same clock. Which pulses pass depends on timing. After the last change
+the mux completes within four cycles of the other PLL clock followed by five of
+the selected one, at most nine cycles of the slower PLL clock. The limit for
+verification is the first pulse of the selected clock within 16 cycles of the
+slower PLL clock after the last change of ``clk_sel``, with no mux output pulse
+shorter than 370 ps.
 
 PLL A may be stopped only once the core runs on pll_b, 16 pll_b cycles (20 ns)
-after ``clk_sel`` rises, and it must run again before ``clk_sel`` falls. In the
-same way pll_b may be stopped only 20 ns after ``clk_sel`` falls, and it must
-run again before ``clk_sel`` rises.
+after the last change of ``clk_sel``, which left it at 1. PLL A must run again
+before ``clk_sel`` falls. In the same way pll_b may be stopped only 20 ns after
+the last change of ``clk_sel``, which left it at 0, and it must run again before
+``clk_sel`` rises.
 
 The clock-mux flops are cleared by ``rst_core_n`` only while ``scan_mode`` is
 0. With both PLLs stopped, scan mode is entered by the sequence in the table
@@ -770,8 +831,8 @@ below, with scan_clk running from step 2.
    * - 2
      - 0
      - 1
-     - Raise ``scan_mode``. The scan_clk leg turns on within 3 scan_clk
-       cycles.
+     - Raise ``scan_mode``. The scan_clk leg passes its first pulse within
+       5 scan_clk cycles.
    * - 3
      - 1
      - 1
@@ -876,9 +937,11 @@ of section 6 and the rules that the row gives.
        values.
      - Fixed
    * - ``clk_sel`` change during a switch
-     - Not allowed. ``clk_sel`` holds for 16 cycles of the slower PLL clock
-       after each change (section 13).
-     - None, the case is excluded
+     - Allowed. The legs are never on together and only whole pulses pass.
+       The mux settles on the last value of ``clk_sel`` within 16 cycles of
+       the slower PLL clock after the last change (section 13).
+     - Free for the pulses of either clock that pass before the last change
+       takes effect. The final clock is fixed.
    * - ``clk_sel`` change during a core reset
      - The mux starts on the value of ``clk_sel`` at release.
      - Fixed
