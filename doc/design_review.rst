@@ -9,7 +9,8 @@ The architecture was reviewed before any design work, and again once the
 decisions that the plan had left open were made. Each review worked concrete
 cases through the requirements and the plan, and reported only faults that it
 could show. Rows R1 to R9 come from the first review and rows S1 to S6 from the
-second. No requirement was eased. The findings are listed in the table below
+second. Row L1 was found later, by reasoning about the glitch-free mux, and was
+confirmed by the testbench. No requirement was eased. The findings are listed in the table below
 with their fixes and the test or run that covers each.
 
 .. list-table::
@@ -176,16 +177,26 @@ with their fixes and the test or run that covers each.
      - Scan-mode session of the bench's clock switch run, with both PLLs
        stopped and a random clock-mux state, and the scan shift simulation
        on the final netlist.
+   * - L1
+     - ``clk_sel`` rises and falls again while the pll_b leg's request is in
+       its synchronizer. The pll_a leg still sees the pll_b leg off and opens
+       again, and both legs are on for a cycle, which gives the core clock a
+       short pulse. With one request sample a leg, the bench opened both legs
+       in 8 of 61 switches changed back in this way, with pulses down to
+       187 ps.
+     - high
+     - Each leg has four flops (sync, confirm, enable and on). A leg requests
+       only while every stage of the other leg is clear, and opens only if its
+       request still holds at the confirm sample. ``clk_sel`` may then change
+       back at any time, and the mux settles on its last value within 16
+       cycles of the slower PLL clock (Interface Specification, section 13).
+     - Testbench run clock_bounce, with ``clk_sel`` changed back in every edge
+       interval of a switch in both directions, at 1.35 and 0.8 GHz and with
+       pll_b at half of pll_a. The bounce case of the switching simulation on
+       the final netlist at SS and FF.
 
 2 Open items
 ============
 
 No finding of the table is open. The tests and runs named in the table are
 those of the Architecture, section 10.
-
-One weakness was found later by reasoning about the glitch-free mux. A second
-change of ``clk_sel`` while the first change's request is still in a leg's
-synchronizer can open both legs for a cycle. ``clk_sel`` is therefore a static
-select that holds for 16 cycles of the slower PLL clock after each change
-(Interface Specification, section 13). The bench never changes ``clk_sel``
-inside that time, and nothing in the block checks the rule.
