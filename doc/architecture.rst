@@ -355,11 +355,15 @@ uncertainty for scan_clk, so the clk_reg figure is used.
 The core clock passes two glitch-free muxes. The first (``u_pll_mux``) selects
 pll_a or pll_b by ``clk_sel``. The second (``u_scan_mux``) selects that clock or
 scan_clk by ``scan_mode``. Each leg of a glitch-free mux is an ICG cell whose
-enable comes from a two-flop synchronizer on that leg's clock, and a leg turns
-on only after the other leg has been seen off. A switch therefore passes only
-whole pulses and completes within three cycles of the old clock and three of
-the new. From fast to slow or back that is at most 5.97 ns
-(3 x 0.7407 ns + 3 x 1.25 ns), or 4.8 pll_b cycles against the 16 allowed.
+enable comes from four flops on that leg's clock (sync, confirm, enable and
+on). A leg requests only while every flop of the other leg is clear, and opens
+only if its request still holds at the confirm sample one edge later, so a
+select that changes back during a switch cannot open both legs. A switch passes
+only whole pulses and completes within four cycles of the old clock and five of
+the new, one cycle of each being for an asynchronous sample. From fast to slow
+that is at most 9.2 ns (4 x 0.7407 ns + 5 x 1.25 ns), or 7.4 pll_b cycles
+against the 16 allowed, and the same bound holds after the last change of a
+select that changes back.
 
 The mux flops are not scanned. While ``scan_mode`` is low they are cleared
 asynchronously by ``rst_core_n``, so the core clock stops during a core reset,
@@ -807,7 +811,9 @@ The testbench runs are listed below. Together they stay within twelve runs and
    * - Resets together
      - all three resets at their minimum lengths from a random start state
    * - Clock switching
-     - ``clk_sel`` in each direction in mid-traffic
+     - ``clk_sel`` in each direction in mid-traffic, and in a second run
+       changed back in every edge interval of a switch, in both directions,
+       at 1.35 and 0.8 GHz and with pll_b at half of pll_a
 
 10.3 Other checks
 -----------------
@@ -826,7 +832,8 @@ The following checks stand outside the testbench:
 * A scan entry test with both PLLs stopped and a random clock-mux state follows
   the entry sequence of the Interface Specification, section 13 (planned).
 * The switching simulation runs the final netlist with delays from the routed
-  layout at SS and FF, switching in each direction.
+  layout at SS and FF, switching in each direction, and with ``clk_sel``
+  changed back in every PLL edge interval of a switch.
 * Sign-off timing covers the three modes at SS and FF with the crossing bounds
   of section 5.6.
 * An own hold check at SS and FF on the routed layout times capture, with
