@@ -6,127 +6,505 @@ Boatbill-FTU Integration Notes
 =======
 
 Boatbill-FTU is one flat hard block, ``ftu``, placed once for each 800G port.
-Its core is 200 x 300 um with the long edges west and east, and the outline is
-fixed at RTL freeze. It routes signals on M1 to M7 and carries its supply on M8
-and M9. The hand-off holds the routed database, GDS, LEF, the netlist, SPEF,
-an SDC for each mode, and Liberty views for the fast, slow and shift modes at
-the SS and FF corners, together with the switching simulation.
+The die is 194.346 x 290.520 um with the long edges west and east, and the core
+fills the die. The block is built with ``BANKS = 4``. It routes signals on M1 to
+M7, leaves a third of the M7 tracks to the chip, and carries its supply on M8
+and M9. It is timed in three modes (fast, slow and shift) at the SS and FF
+corners on one routed database.
 
-2 Clocks and modes at the boundary
-==================================
+2 Views
+=======
 
-The block takes five clocks, all asynchronous to each other: pll_a and pll_b
-from the chip's two PLLs, clk_io from the packet fabric, clk_reg for the
-register port and scan_clk from the tester. Their frequencies are given in
-the Boatbill-FTU Architecture, section 5.1. The core runs on pll_a in fast mode
-and on pll_b in slow mode, selected inside the block by a glitch-free mux, and
-on scan_clk in shift mode.
-
-The insertion delays from the two PLL pins to the core registers are bounded
-and matched as the Architecture, section 5.4 gives. The chip therefore balances
-its neighbours against one core latency in either mode, provided that it brings
-both PLL clocks to the block's pins with matched delay. The ``pll_a`` and
-``pll_b`` pins are neighbours.
-
-In the fast and slow modes the descriptor ports are timed on clk_io with 400 ps
-of external delay on inputs and outputs (the parser is adjacent), the export
-ports with 500 ps (the export engine is across the channel), and the register
-port on clk_reg with 2.25 ns. The Liberty views carry these budgets.
-
-3 Static signals
-================
-
-The signals in the table below are not timed as data in the functional modes.
+``make handoff`` writes the views to ``build/handoff/`` from the final layout.
+It does not run the layout flow, so ``make final`` must have run first. The
+views are listed in the table below.
 
 .. list-table::
    :header-rows: 1
 
-   * - Signal
-     - Functional value
-     - Rule
-   * - ``clk_sel``
-     - 0 for fast mode, 1 for slow mode
-     - may change while both PLL clocks run (section 6)
-   * - ``scan_mode``
-     - 0
-     - changes only at the start and end of a test session (section 5)
-   * - ``scan_en``
-     - 0
-     - driven by the tester in test only
-   * - ``BANKS``
-     - 4
-     - RTL parameter, fixed when the block is built
+   * - File
+     - Contents
+   * - ``ftu.odb``
+     - routed database
+   * - ``ftu.gds``
+     - layout merged with the standard cells' layouts. The SRAM macros are
+       empty cells, because the kit has no SRAM layout.
+   * - ``ftu.lef``
+     - abstract with pins, supply pins and obstructions (sections 4, 9 and 10)
+   * - ``ftu_fast_ss.lib``, ``ftu_fast_ff.lib``, ``ftu_slow_ss.lib``,
+       ``ftu_slow_ff.lib``, ``ftu_shift_ss.lib``, ``ftu_shift_ff.lib``
+     - timing abstracts of each mode at SS and FF
+   * - ``ftu.v``
+     - routed netlist without physical-only cells, for simulation and timing
+   * - ``ftu_physical.v``
+     - routed netlist with fill, tap and decap cells and supply connections,
+       for layout against schematic at the top
+   * - ``ftu_ss.spef``, ``ftu_ff.spef``
+     - extracted parasitics at SS and FF
+   * - ``ftu_fast.sdc``, ``ftu_slow.sdc``, ``ftu_shift.sdc``
+     - constraints of each mode
+   * - ``manifest.txt``
+     - digest, size and source commit of every view
 
-4 Reset sequencing
-==================
+Copies of the LEF abstract and the six Liberty files are committed under
+``views/``, so that the chip can take them from a checkout without building.
 
-The three reset pins are active low and asserted asynchronously. At power-up the
-chip asserts all three with the PLL clock of the chosen mode, clk_io and clk_reg
-running, and may release them in any order. Each reset may also be applied alone
-at any time. The minimum lengths and what each reset loses are given in the
-Boatbill-FTU Interface Specification, section 12.
+3 Floorplan
+===========
 
-While ``rst_core_n`` is low the core clock is stopped. After it rises the block
-clears its table, which takes about 0.8 us in fast mode at 8 banks, before ``desc_ready``
-rises. The ports accept nothing while the logic behind them is in reset, so the
-parser and the export engine need no reset order of their own.
+The data flows from west to east. The regions of the block are given in the
+table below.
 
-5 Scan entry
-============
+.. list-table::
+   :header-rows: 1
 
-Scan mode needs no PLL. When both PLLs are stopped, the chip enters scan mode
-by the sequence of the Interface Specification, section 13, with
-``rst_core_n`` held low while ``scan_mode`` rises. The block has 48 chains on
-``scan_in`` and ``scan_out``, each within one clock tree. The scan flop has only
-an inverted output, so a chain inverts the data at every flop. After a test
-session all three resets are applied before functional use.
+   * - Region
+     - Place
+     - Contents
+   * - North macro row
+     - against the north edge, 84 um high, from x = 25.293 to 169.053 um
+     - banks 0 and 1, four macros each
+   * - Middle band
+     - 122.52 um high, full width
+     - engines, hash, dispatcher, scanner, packer, register block, clock root
+   * - South macro row
+     - against the south edge, 84 um high, split by the corridor
+     - bank 2 west of the corridor, bank 3 east of it
+   * - South corridor
+     - x = 88.188 to 106.158 um
+     - clock, reset, register and scan control pins, clock muxes
+   * - West strip
+     - beside the rows, 25.293 um wide in the north and 16.308 um in the south
+     - ingress FIFO
+   * - East strip
+     - as the west strip
+     - egress FIFO and export registers
 
-6 PLL A power-down
-==================
+The two macros of a pair face each other across a 2.5 um channel. The macros
+are turned so that their read data pins lie next to the middle band and their
+clock, address and enable pins at the core edge, R0 and MY in the north row and
+MX and R180 in the south row.
 
-A switch between the PLLs needs both clocks until it completes. For 400G
-configurations the chip raises ``clk_sel`` and powers PLL A down only after
-16 pll_b cycles. Before it lowers ``clk_sel`` again, PLL A must be running and
-locked. The same rule holds for pll_b with the directions exchanged.
+4 Pins
+======
 
-7 Pins and the reserved M7 stripes
-==================================
-
-The pins are placed by edge as the table below shows. The LEF gives each pin's
-place.
+The signal pins are placed by edge and in the order that the table below gives.
+The LEF abstract gives each pin's exact box.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
-     - Pins
-     - Layers
+     - Ports, in order
+     - Layer
+     - Place
    * - West
-     - ``desc_valid``, ``desc_ready`` and ``desc_data`` in the parser's bit
-       order
-     - M4 and M6
+     - ``desc_valid``, ``desc_ready``, ``desc_data[0]`` to
+       ``desc_data[767]``, from south to north
+     - M4 and M6 in turn, from M4
+     - 770 pins from y = 2.2 to 288.3 um, one every 0.372 um
    * - East
-     - ``exp_valid``, ``exp_ready`` and ``exp_data``
-     - M4 and M6
-   * - South
-     - clocks, ``clk_sel``, resets, register port and scan, near the middle of
-       the edge
+     - ``exp_valid``, ``exp_ready``, ``exp_data[0]`` to ``exp_data[511]``,
+       from south to north
+     - M4 and M6 in turn, from M4
+     - 514 pins from y = 2.3 to 288.3 um, one every 0.557 um
+   * - South, corridor centre
+     - ``pll_a`` west of the centre, ``pll_b`` east of it
      - M5
+     - x = 97.164 and 97.260 um
+   * - South, corridor west half
+     - from the centre outward: ``clk_sel``, ``clk_io``, ``rst_io_n``,
+       ``clk_reg``, ``rst_reg_n``, ``reg_req``, ``reg_we``, ``reg_addr[0]``
+       to ``reg_addr[7]``, ``reg_wdata[0]`` to ``reg_wdata[31]``
+     - M5
+     - x = 97.07 down to 91.74 um
+   * - South, corridor east half
+     - from the centre outward: ``scan_clk``, ``scan_mode``, ``scan_en``,
+       ``rst_core_n``, ``reg_ack``, ``reg_rdata[0]`` to ``reg_rdata[31]``
+     - M5
+     - x = 97.36 to 104.36 um
+   * - South, west strip
+     - ``scan_in[0]`` to ``scan_in[47]``, from west to east
+     - M5
+     - x = 2.03 to 13.79 um
+   * - South, east strip
+     - ``scan_out[0]`` to ``scan_out[47]``, from west to east
+     - M5
+     - x = 180.06 to 191.82 um
 
-A third of the M7 tracks is left to the chip's north-south trunks. The
-reservation is ten stripes over the full height of the block, one in each tenth
-of its width, each a third of that tenth wide. The block puts no M7 wire and no
-via stack in them.
+The south pins keep clear of the block's M5 straps. The chip should bring
+``pll_a`` and ``pll_b`` to their neighbouring pins with matched routes, because
+the block matches the two insertion delays only from its pins (section 6).
 
-8 What the abstract leaves open
-===============================
+5 Clocks and modes
+==================
 
-The abstract obstructs M1 to M7 over the whole block, except the reserved M7
-stripes, which it leaves open for the chip's trunks. M8 and M9 hold the block's
-supply mesh, whose straps are its VDD and VSS pins, and the chip's grid joins
-them there.
+The block takes five clocks, all asynchronous to each other, as the table below
+shows. Hold uncertainty is 8 ps for every clock, and the timing derates are 5%
+on cells and wires and 10% on the SRAM macros.
 
-The block's static IR drop limit (Architecture, section 8) is counted from its
-own supply pins. The drop in the chip's grid above those pins adds to it, so
-the chip's budget for the grid that feeds the block must leave room for the
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Frequency
+     - Setup uncertainty
+     - Use
+   * - ``pll_a``
+     - 1.35 GHz
+     - 25 ps
+     - core in fast mode
+   * - ``pll_b``
+     - 0.8 GHz
+     - 35 ps
+     - core in slow mode
+   * - ``clk_io``
+     - 1.0 GHz
+     - 30 ps
+     - descriptor and export ports
+   * - ``clk_reg``
+     - 200 MHz
+     - 150 ps
+     - register port
+   * - ``scan_clk``
+     - 100 MHz
+     - 150 ps
+     - every register in shift and capture
+
+The core clock passes a glitch-free mux that selects pll_a or pll_b by
+``clk_sel``, and a second one that selects scan_clk when ``scan_mode`` is 1. The
+clk_io and clk_reg trees take scan_clk through plain muxes when ``scan_mode`` is
+1. The modes and the static inputs that select them are given in the table
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk_sel``
+     - ``scan_mode``
+     - ``scan_en``
+     - Core clock
+     - Views
+   * - fast
+     - 0
+     - 0
+     - 0
+     - pll_a
+     - Liberty at SS and FF, SDC
+   * - slow
+     - 1
+     - 0
+     - 0
+     - pll_b
+     - Liberty at SS and FF, SDC
+   * - shift
+     - any
+     - 1
+     - 1
+     - scan_clk on all three trees
+     - Liberty at SS and FF, SDC
+   * - scan capture
+     - any
+     - 1
+     - 0
+     - scan_clk on all three trees
+     - none
+
+Scan capture is not a sign-off mode. Its hold is checked on the routed block
+by the project's own timing run, with the constraints of the capture mode.
+
+In the fast and slow modes every path between two of the asynchronous clocks
+passes a synchronizer or a word that a synchronized pointer qualifies. Such a
+path has a setup bound that ignores clock latency and no hold check. One path
+is an exception to this. The clock status bit from the pll_b leg of the PLL mux
+into the core's status synchronizer runs within pll_b in slow mode, so it is
+timed for hold there and padded by the flow, and it is a crossing only in the
+other modes. ``clk_sel`` and the three resets are asynchronous inputs.
+
+6 Clock insertion delay
+=======================
+
+The insertion delay of a clock is its latest rise arrival at a register or
+macro clock pin, counted from the block's pin without the chip's driver. The
+figures, measured on the hand-off layout in run TBD-RUN, are given in the table
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pin
+     - Mode
+     - Limit
+     - SS
+     - FF
+     - Run
+   * - ``pll_a``
+     - fast
+     - 380 ps
+     - 355.3 ps
+     - TBD
+     - TBD-RUN
+   * - ``pll_b``
+     - slow
+     - 380 ps
+     - TBD
+     - TBD
+     - TBD-RUN
+   * - ``pll_a`` against ``pll_b``, sink by sink
+     - fast and slow
+     - 25 ps
+     - 7.6 ps
+     - TBD
+     - TBD-RUN
+   * - ``clk_io``
+     - fast and slow
+     - none
+     - about 250 ps
+     - TBD
+     - TBD-RUN
+   * - ``clk_reg``
+     - fast and slow
+     - none
+     - about 85 ps
+     - TBD
+     - TBD-RUN
+   * - ``scan_clk``, all three trees
+     - shift
+     - none
+     - TBD
+     - TBD
+     - TBD-RUN
+
+The skew limit is 60 ps in each domain, and in shift mode over the sinks of all
+three trees. Because pll_a and pll_b reach the same sinks through one tree, the
+chip can balance its neighbours against one core latency in either mode.
+
+7 Port budgets
+==============
+
+The block was closed to the port budgets in the table below, in the fast and
+slow modes at SS and FF. Each external delay is counted from the clock edge at
+the block's registers, taken at the register whose arrival is nearest the mean
+arrival of that clock at SS. The chip must therefore balance clk_io and clk_reg
+so that the parser, the export engine and the register master see the same
+clock edge as those registers. The budgets assume that a ``BUFx2_ASAP7_75t_R``
+cell drives every input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Direction
+     - External delay, max
+     - External delay, min
+     - Load
+   * - ``desc_valid``, ``desc_data``
+     - clk_io
+     - in
+     - 400 ps
+     - 0 ps
+     -
+   * - ``desc_ready``
+     - clk_io
+     - out
+     - 400 ps
+     - 0 ps
+     - 4 fF
+   * - ``exp_ready``
+     - clk_io
+     - in
+     - 500 ps
+     - 0 ps
+     -
+   * - ``exp_valid``, ``exp_data``
+     - clk_io
+     - out
+     - 500 ps
+     - 0 ps
+     - 10 fF
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - clk_reg
+     - in
+     - 2.25 ns
+     - 0 ns
+     -
+   * - ``reg_ack``, ``reg_rdata``
+     - clk_reg
+     - out
+     - 2.25 ns
+     - 0 ns
+     - 4 fF
+   * - ``scan_in``
+     - scan_clk
+     - in
+     - 2.0 ns
+     - 0 ns
+     -
+   * - ``scan_out``
+     - scan_clk
+     - out
+     - 2.0 ns
+     - 0 ns
+     - 4 fF
+
+The scan budgets apply in shift and capture. In shift mode the functional
+ports have a bound of one scan_clk period and no hold check, and in the
+functional modes the scan ports have the same.
+
+8 Resets, scan entry and clock select
+=====================================
+
+The three reset pins are active low, asserted asynchronously and released
+through synchronizers. Their minimum low pulses are 4 ns for ``rst_io_n``,
+20 ns for ``rst_reg_n`` and 5 ns for ``rst_core_n``. At power-up the chip
+asserts all three with the PLL clock of the chosen mode, clk_io and clk_reg
+running, and may release them in any order. Each reset may also be applied
+alone at any time. While ``rst_core_n`` is low the core clock is stopped. After
+release the core stays in reset for 16 core edges and then clears its table,
+which takes at least 2,048 core cycles at 4 banks (1.5 us in fast mode), before
+``desc_ready`` rises. No port accepts a transfer while the logic behind it is in
+reset, so the parser and the export engine need no reset order of their own.
+What each reset loses is given in the Interface Specification, section 12.
+
+``clk_sel`` may change at any time while both PLL clocks run, also back during
+a switch. The core clock pauses, passes only whole pulses of one PLL clock at a
+time, and settles on the clock that the last value of ``clk_sel`` selects. It
+does so within four cycles of the other PLL clock followed by five of the
+selected one after the last change, at most 9.2 ns at the specified clocks,
+against a limit of 16 cycles of the slower PLL clock. For 400G configurations
+the chip raises ``clk_sel`` and may power PLL A down 20 ns after the last
+change, and PLL A must run and be locked again before ``clk_sel`` falls. The
+same rule holds for pll_b with the directions exchanged. The steps of a switch
+are given in the Interface Specification, section 13.
+
+Scan mode needs no PLL. With both PLLs stopped, the chip holds ``rst_core_n``
+low for at least 5 ns with ``scan_mode`` low, then raises ``scan_mode`` with
+scan_clk running, waits 5 scan_clk cycles for the scan_clk leg of the core mux,
+and releases ``rst_core_n``, after which shifting may start. The block has 48
+chains from ``scan_in[i]`` to ``scan_out[i]``, each within one clock tree, and a
+chain inverts the data at every flop. After a test session ``scan_en`` and then
+``scan_mode`` fall while the selected PLL clock and scan_clk run, and all three
+resets are applied before functional use.
+
+9 M7 tracks left to the top
+===========================
+
+A third of the M7 tracks is left to the chip's north-south trunks. The stripes
+sit on a column grid whose pitch is a quarter of a bank pair
+(2 x 16.72 um + 2.5 um = 35.94 um, so 8.985 um). Each grid stripe is a third of
+a column wide (2.994 um), and two narrower stripes lie at the west and east
+edges. Every stripe runs the full height of the block. Their positions are
+given in the table below, in um from the block's west edge, with k from 0 to 20.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stripe
+     - From x
+     - To x
+     - Width
+   * - West edge stripe
+     - 0.000
+     - 1.113
+     - 1.113
+   * - Grid stripe k
+     - 5.826 + 8.985 k
+     - 8.820 + 8.985 k
+     - 2.994
+   * - East edge stripe
+     - 193.232
+     - 194.346
+     - 1.114
+
+The 23 stripes hold 1,018 of the 3,037 M7 tracks over the block (33.5%). In
+them the block has no M7 shape and no via. Its M5 to M8 via stacks stand
+between the stripes, and its M8 straps cross above them. Two copies abutted on
+their west and east edges, mirrored or not, join their edge stripes into one
+stripe of about 2.23 um centred on the common edge.
+
+The LEF abstract obstructs M1 to M6 over the whole block except at the pins. On
+M7 it obstructs the block except the 23 stripes, which it leaves open from the
+south edge to the north edge, so that the chip's router sees their tracks free.
+M8 and M9 carry only the supply pins.
+
+10 Power
+========
+
+The block's grid has rails on M1 and M2, M5 straps across the rows and the
+macros, and a mesh on M8 and M9. The mesh is given in the table below, with k
+counted from 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch of a pair
+     - VSS centre
+     - VDD centre
+     - Pairs
+   * - M9
+     - north-south
+     - 1.6 um
+     - 35.94 um
+     - x = 4.493 + 35.94 k
+     - x = 7.693 + 35.94 k
+     - 6
+   * - M8
+     - east-west
+     - 1.6 um
+     - 8.985 um
+     - y = 4.493 + 8.985 k
+     - y = 7.693 + 8.985 k
+     - 32
+
+The supply pins ``VDD`` and ``VSS`` are the M9 straps, each over the full
+height. The LEF abstract also gives each supply pin every M8 strap of its net,
+which runs the full width, so the chip's grid can connect to either layer.
+
+The power and IR drop figures of the block are given in the table below. They
+come from run full2, on the layout before the macros were turned, and they are
+estimates because the SRAM has a typical view only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Result
+   * - Power on the testbench's sustained workload
+     - none
+     - 160.5 mW, of which 100.9 mW in the SRAMs
+   * - Static IR drop per rail at the typical corner (0.7 V)
+     - 2.5%
+     - 0.69%
+
+The static IR drop counts 2.5 mW for each SRAM (40 mW in all), as the
+specification sets, while the power analysis of the workload gives the SRAMs
+100.9 mW from their typical view. The limit is counted from the block's own
+supply pins. The drop in the chip's grid above those pins adds to it, so the
+chip's budget for the grid that feeds the block must leave room for the
 block's share.
+
+11 Estimates
+============
+
+The figures in the table below rest on the SRAM's typical-only view and are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Reason
+   * - Timing of paths through the SRAM macros, in sign-off and in the Liberty
+       views
+     - the typical view is used at SS and FF with a 10% derate on its delays
+       and checks
+   * - Power on the workload
+     - SRAM power from the typical view, activity from one workload
+   * - Static IR drop
+     - 2.5 mW for each SRAM, as the specification sets
