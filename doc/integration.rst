@@ -81,9 +81,9 @@ table below.
      - egress FIFO and export registers
 
 The two macros of a pair face each other across a 2.5 um channel. The macros
-are turned so that their read data pins lie next to the middle band and their
-clock, address and enable pins at the core edge, R0 and MY in the north row and
-MX and R180 in the south row.
+are turned so that their clock, address and enable pins lie next to the middle
+band and their read data pins at the core edge, MX and R180 in the north row
+and R0 and MY in the south row.
 
 4 Pins
 ======
@@ -466,8 +466,7 @@ height. The LEF abstract also gives each supply pin every M8 strap of its net,
 which runs the full width, so the chip's grid can connect to either layer.
 
 The power and IR drop figures of the block are given in the table below. They
-come from run full2, on the layout before the macros were turned, and they are
-estimates because the SRAM has a typical view only.
+come from run TBD-RUN, and they are estimates because the SRAM has a typical view only.
 
 .. list-table::
    :header-rows: 1
