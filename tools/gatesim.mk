@@ -33,11 +33,12 @@ endif
 # Netlist and delays
 # ----------------------------------------------------------------------------
 
-# Without GATESIM_NETLIST and GATESIM_SDF, both are written from the layout
-# stage written last (from the clock tree on), with the final SPEF when there
-# is one, else extracted from a routed layout or estimated from placement.
+# Without GATESIM_NETLIST and GATESIM_SDF, both are written from the final
+# DEF, which holds the root trim, else from the layout stage written last
+# (from the clock tree on), with the final SPEF when there is one, else
+# extracted from a routed layout or estimated from placement.
 GATESIM_STAGES  := 6_final 5_3_fillcell 5_route 5_2_route 5_1_grt 4_cts
-GATESIM_DEF     ?= $(firstword $(shell ls -t $(wildcard $(foreach stage,$(GATESIM_STAGES),\
+GATESIM_DEF     ?= $(firstword $(wildcard $(BUILD)/flow/final/ftu.def) $(shell ls -t $(wildcard $(foreach stage,$(GATESIM_STAGES),\
                    $(BUILD)/flow/def/$(stage).def)) 2>/dev/null) $(BUILD)/flow/def/4_cts.def)
 GATESIM_STAGE   := $(basename $(notdir $(GATESIM_DEF)))
 GATESIM_SPEF    ?= $(if $(filter 6_final,$(GATESIM_STAGE)),$(wildcard $(BUILD)/flow/results/asap7/ftu/base/6_final.spef))
