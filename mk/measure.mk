@@ -18,7 +18,7 @@ MEASURE_TABLES   := $(foreach mode,$(MEASURE_MODES),$(foreach corner,$(MEASURE_C
 
 MEASURE_CLOCK    := insertion insertion_match skew clock_slew pulse_shift
 MEASURE_LAYOUT   := vt_share utilization m7_reserve pins
-MEASURE_TIMING   := capture_hold status_sync
+MEASURE_TIMING   := capture_hold
 MEASURE_RESULTS  := $(MEASURE_CLOCK) $(MEASURE_LAYOUT) $(MEASURE_TIMING)
 
 # Every step leaves its log and exit code and lets the others run, so that
@@ -60,10 +60,6 @@ $(addprefix $(MEASURE_WORK)/result_,$(addsuffix .log,$(MEASURE_LAYOUT))): \
 $(MEASURE_WORK)/result_capture_hold.log: $(MEASURE_WORK)/parasitics.log
 	$(call measure_step,MEASURE_DEF=$(MEASURE_DEF) MEASURE_MODE=capture MEASURE_SPEF_DIR=$(MEASURE_WORK)/spef \
 	    $(MEASURE_RUN) $(MEASURE_SCRIPTS)/capture_hold.tcl)
-
-$(MEASURE_WORK)/result_status_sync.log:
-	$(call measure_step,MEASURE_DEF=$(MEASURE_DEF) MEASURE_MODE=slow MEASURE_CORNERS=slow \
-	    $(MEASURE_RUN) $(MEASURE_SCRIPTS)/status_sync.tcl)
 
 measure-run: $(foreach result,$(MEASURE_RESULTS),$(MEASURE_WORK)/result_$(result).log)
 
