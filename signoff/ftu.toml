@@ -102,12 +102,16 @@ to     = ["u_clocking.u_core_rst_sync.*", "u_clocking.u_xio_core_rst_sync.*",
           "u_clocking.u_xreg_reg_rst_sync.*"]
 reason = "each reset asserts through the clear and preset pins of its synchronizers and releases through their flops, whose first stage takes a constant 1"
 
+# The mux flops are not plain synchronizer chains: each leg's sync and confirm
+# flops also feed the other leg's request, so the reset scheme's structure
+# does not apply, and the release is argued here and run in the bench's reset
+# runs and the four-state reset simulation.
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 modes  = ["fast", "slow"]
 from   = ["rst_core_n"]
 to     = ["u_clocking.u_pll_mux.*", "u_clocking.u_scan_mux.*"]
-reason = "rst_core_n clears the glitch-free mux flops while scan_mode is low; in the cleared state every later stage of a leg already holds its input, so at release only the first synchronizer stage of a leg can change"
+reason = "rst_core_n clears the glitch-free mux flops while scan_mode is low; in the cleared state the confirm, enable and on flops of both legs already hold their inputs, and only the leg that the select names sees its request, so at release only that leg's sync flop can change, and the other leg's request stays off while any stage of this leg is set"
 
 # The io and reg reset synchronizers end in a scan bypass mux built as one
 # OA222 cell, and its redundant consensus term also takes the raw reset.
