@@ -11,11 +11,12 @@ SIM_RTL        := $(sort $(wildcard rtl/*.v))
 SIM_CELLS      := $(sort $(wildcard tb/models/*.v))
 SIM_BENCH      := model/ftu_model.sv tb/ftu_tb.sv
 SIM_ENGINE     := model/ftu_model.sv tests/ftu_engine_wrap_tb.sv
+SIM_PROBES     := tb/ftu_mux_probe.sv
 SIM_PERIOD_NS  := 0.7407
 SIM_THREADS    := 8
 SIM_SEED       := 1
 SIM_RUNS       := workload hot slow_uniform slow_hot collisions aging flush_hold \
-                  backpressure resets reset_min reset_min_slow clock_switch
+                  backpressure resets reset_min reset_min_slow clock_switch clock_bounce
 
 VERILATOR      ?= verilator
 POPPY          ?= poppy
@@ -45,7 +46,9 @@ sim: $(SIM_DIR)/bench/Vftu_tb
 	done; \
 	exit $$status
 
-$(SIM_DIR)/bench/Vftu_tb: $(SIM_RTL) $(SIM_CELLS) $(SIM_BENCH)
+# The mux probe binds into the RTL's clock muxes for clock_bounce; the
+# sign-off command builds the bench without it.
+$(SIM_DIR)/bench/Vftu_tb: $(SIM_RTL) $(SIM_CELLS) $(SIM_BENCH) $(SIM_PROBES)
 	@mkdir -p $(SIM_DIR)/bench
 	$(VERILATOR) $(SIM_VFLAGS) --top-module ftu_tb -Mdir $(SIM_DIR)/bench $^
 
