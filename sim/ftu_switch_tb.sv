@@ -25,6 +25,10 @@ module ftu_switch_tb;
   localparam real STEADY_AFTER   = 21000.0;
   localparam real CLASS_WINDOW   = 60.0;
 
+  // Bounced switches: each is watched this many pll_b cycles after the last
+  // clk_sel change, which is also the hold before the next one
+  localparam int  BOUNCE_WINDOW  = 32;
+
   // --------------------------------------------------------------------------
   // Design under test
   // --------------------------------------------------------------------------
@@ -122,6 +126,33 @@ module ftu_switch_tb;
   int          pulses      [PROBES];
   int          unknowns    [PROBES];
 
+  // switching windows, at the two mux outputs and the four gated legs
+  bit          pll_b_stopped;
+  bit          pll_b_locked;
+  real         period_b;
+  string       ratio;
+  bit          window_open;
+  real         window_rise [2];
+  real         window_fall [2];
+  real         window_high [2];
+  real         window_low  [2];
+  int          window_unknowns;
+  bit          window_leg_high [LEGS];
+  int          window_overlaps;
+  real         window_overlap_at;
+  bit          settle_leg;
+  bit          settle_armed;
+  real         settle_first;
+  real         settle_last;
+  real         pll_edge_time;
+  real         pll_edge_times[$];
+  int          bounce_switches;
+  int          bounce_missed;
+  int          bounce_unsettled;
+  real         bounce_pulse;
+  real         bounce_longest;
+  int          overlaps_all;
+
   function automatic real now_ps();
     return $realtime * 1000.0;
   endfunction
@@ -130,13 +161,31 @@ module ftu_switch_tb;
   // Clocks
   // --------------------------------------------------------------------------
 
+  function automatic void note_rise(input int index);
+    for (int k = 3; k > 0; k--)
+      source_rise[index][k] = source_rise[index][k-1];
+    source_rise[index][0] = now_ps();
+  endfunction
+
+  // pll_b_stopped parks pll_b low at the end of its cycle. With
+  // pll_b_locked set as well, pll_b toggles at every rising pll_a edge, at
+  // exactly half the rate and in step.
   task automatic run_pll(input int index, input real period, input real phase);
     #(phase / 1000.0);
     forever begin
-      for (int k = 3; k > 0; k--)
-        source_rise[index][k] = source_rise[index][k-1];
-      source_rise[index][0] = now_ps();
-      if (index == 0) pll_a = 1'b1; else pll_b = 1'b1;
+      if (index == 1 && pll_b_stopped)
+        wait (!pll_b_stopped);
+      note_rise(index);
+      if (index == 0) begin
+        pll_a = 1'b1;
+        if (pll_b_locked) begin
+          if (!pll_b)
+            note_rise(1);
+          pll_b = ~pll_b;
+        end
+      end
+      else
+        pll_b = 1'b1;
       #(period / 2000.0);
       if (index == 0) pll_a = 1'b0; else pll_b = 1'b0;
       #(period / 2000.0);
@@ -273,6 +322,219 @@ module ftu_switch_tb;
   end
 
   // --------------------------------------------------------------------------
+  // Switching windows
+  // --------------------------------------------------------------------------
+
+  // Each switch is watched from its first clk_sel change: the shortest high
+  // and low phase at both mux outputs, two legs of one mux high together,
+  // and the first pulse at the first mux output from the leg that clk_sel
+  // last named after the last pulse of the other leg.
+  function automatic void window_output(input int mux, input logic value);
+    real t;
+    t = now_ps();
+    if (value !== 1'b0 && value !== 1'b1) begin
+      if (window_open)
+        window_unknowns++;
+      return;
+    end
+    if (value) begin
+      if (window_open && window_fall[mux] >= 0.0 && t - window_fall[mux] < window_low[mux])
+        window_low[mux] = t - window_fall[mux];
+      window_rise[mux] = t;
+      if (window_open && mux == 0 && settle_armed) begin
+        settle_first = t;
+        settle_armed = 1'b0;
+      end
+    end
+    else begin
+      if (window_open && window_rise[mux] >= 0.0 && t - window_rise[mux] < window_high[mux])
+        window_high[mux] = t - window_rise[mux];
+      window_fall[mux] = t;
+    end
+  endfunction
+
+  function automatic void window_leg(input int leg, input logic value);
+    if (value !== 1'b0 && value !== 1'b1) begin
+      if (window_open)
+        window_unknowns++;
+      return;
+    end
+    window_leg_high[leg] = value;
+    if (!window_open)
+      return;
+    if ((window_leg_high[0] && window_leg_high[1]) || (window_leg_high[2] && window_leg_high[3])) begin
+      if (window_overlaps == 0)
+        window_overlap_at = now_ps();
+      window_overlaps++;
+    end
+    if (leg < 2 && value) begin
+      if (leg == int'(settle_leg)) begin
+        if (settle_first < 0.0)
+          settle_armed = 1'b1;
+        settle_last = now_ps();
+      end
+      else begin
+        settle_first = -1.0;
+        settle_armed = 1'b0;
+      end
+    end
+  endfunction
+
+  always @(probe_clock[0])
+    window_output(0, probe_clock[0]);
+
+  always @(probe_clock[1])
+    window_output(1, probe_clock[1]);
+
+  for (genvar j = 0; j < LEGS; j++) begin : g_leg
+    always @(leg_clock[j])
+      window_leg(j, leg_clock[j]);
+  end
+
+  // rising PLL edges at the pins, those at one time counted once
+  always @(posedge pll_a or posedge pll_b)
+    if (now_ps() != pll_edge_time) begin
+      pll_edge_time = now_ps();
+      if (window_open)
+        pll_edge_times.push_back(pll_edge_time);
+    end
+
+  task automatic open_window(input bit select);
+    for (int m = 0; m < 2; m++) begin
+      window_high[m] = 1.0e9;
+      window_low[m]  = 1.0e9;
+    end
+    window_unknowns = 0;
+    window_overlaps = 0;
+    settle_leg      = select;
+    settle_first    = -1.0;
+    settle_last     = -1.0;
+    settle_armed    = 1'b0;
+    pll_edge_times.delete();
+    window_open     = 1'b1;
+  endtask
+
+  // One line for the switch: PASS when every pulse at both mux outputs is at
+  // least PULSE_MIN, no two legs of a mux are high together, and the leg
+  // last named runs alone from at most SWITCH_CYCLES pll_b cycles after the
+  // last clk_sel change to the end of the window. Returns the PLL edges from
+  // the first change to that first pulse.
+  task automatic close_window(input string what, input real first_change, input real last_change,
+                              input bit bounced, output int edges);
+    real   window_end;
+    real   final_period;
+    real   shortest[2];
+    real   took;
+    bit    settled;
+    bit    pass;
+    window_open  = 1'b0;
+    window_end   = now_ps();
+    final_period = settle_leg ? period_b : PLL_A_PERIOD;
+    settled      = settle_first >= 0.0 && settle_last >= window_end - 2.0 * final_period;
+    took         = settled ? (settle_first - last_change) / period_b : 1.0e9;
+    edges        = 0;
+    foreach (pll_edge_times[i])
+      if (settled && pll_edge_times[i] > first_change && pll_edge_times[i] <= settle_first)
+        edges++;
+    for (int m = 0; m < 2; m++)
+      shortest[m] = window_high[m] < window_low[m] ? window_high[m] : window_low[m];
+    pass = settled && took <= SWITCH_CYCLES && window_unknowns == 0 && window_overlaps == 0
+           && shortest[0] >= PULSE_MIN && shortest[1] >= PULSE_MIN;
+    $display("SWITCH %s %s %s: shortest pulse %.3f ps first mux, %.3f ps root; legs overlap %0d; %s  %s",
+             corner, ratio, what, shortest[0], shortest[1], window_overlaps,
+             settled ? $sformatf("first %s pulse %.2f pll_b cycles after the last clk_sel change",
+                                 settle_leg ? "pll_b" : "pll_a", took)
+                     : $sformatf("no lasting %s pulses", settle_leg ? "pll_b" : "pll_a"),
+             pass ? "PASS" : "MISS");
+    if (window_overlaps > 0)
+      $display("INFO both legs of a mux high at %.3f ns", window_overlap_at / 1000.0);
+    if (window_unknowns > 0)
+      $display("INFO %0d unknown values at the mux outputs and legs", window_unknowns);
+    overlaps_all += window_overlaps;
+    if (bounced) begin
+      bounce_switches++;
+      if (!pass)
+        bounce_missed++;
+      if (!settled)
+        bounce_unsettled++;
+      else if (took > bounce_longest)
+        bounce_longest = took;
+      for (int m = 0; m < 2; m++)
+        if (shortest[m] < bounce_pulse)
+          bounce_pulse = shortest[m];
+    end
+  endtask
+
+  task automatic wait_pll_edges(input int count);
+    real last;
+    last = now_ps();
+    while (count > 0) begin
+      @(posedge pll_a or posedge pll_b);
+      if (now_ps() != last) begin
+        last = now_ps();
+        count--;
+      end
+    end
+  endtask
+
+  // halfway from the PLL edge just seen to the next one of either clock
+  task automatic wait_mid_interval();
+    real next_edge;
+    next_edge = source_rise[0][0] + PLL_A_PERIOD;
+    if (!pll_b_locked && source_rise[1][0] + period_b < next_edge)
+      next_edge = source_rise[1][0] + period_b;
+    #((next_edge - now_ps()) / 2000.0);
+  endtask
+
+  // One switch from clk_sel = start, changed back halfway through the
+  // interval after `back` rising PLL edges, or left alone when back is
+  // negative.
+  task automatic bounce_switch(input bit start, input int back, output int edges);
+    real   first_change;
+    real   last_change;
+    string what;
+    wait_pll_edges(1);
+    wait_mid_interval();
+    open_window(~start);
+    clk_sel      = ~start;
+    first_change = now_ps();
+    if (back >= 0) begin
+      wait_pll_edges(back);
+      wait_mid_interval();
+      clk_sel = start;
+    end
+    last_change  = now_ps();
+    settle_leg   = clk_sel;
+    settle_first = -1.0;
+    settle_last  = -1.0;
+    settle_armed = 1'b0;
+    if (back < 0)
+      what = $sformatf("%s>%s", start ? "pll_b" : "pll_a", start ? "pll_a" : "pll_b");
+    else
+      what = $sformatf("%s>%s>%s back after %0d edges", start ? "pll_b" : "pll_a",
+                       start ? "pll_a" : "pll_b", start ? "pll_b" : "pll_a", back);
+    #(BOUNCE_WINDOW * period_b / 1000.0);
+    close_window(what, first_change, last_change, back >= 0, edges);
+  endtask
+
+  // Plain switches both ways give each direction's PLL edges to the first
+  // pulse of the new clock, and clk_sel is then changed back after each
+  // number of edges up to two past it.
+  task automatic bounce_ratio();
+    int edges_up;
+    int edges_down;
+    int unused;
+    bounce_switch(1'b0, -1, edges_up);
+    bounce_switch(1'b1, -1, edges_down);
+    for (int k = 0; k <= edges_up + 2; k++)
+      bounce_switch(1'b0, k, unused);
+    bounce_switch(1'b0, -1, unused);
+    for (int k = 0; k <= edges_down + 2; k++)
+      bounce_switch(1'b1, k, unused);
+    bounce_switch(1'b1, -1, unused);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Report
   // --------------------------------------------------------------------------
 
@@ -334,6 +596,12 @@ module ftu_switch_tb;
     measure("partial_pulses",       partial_pulses + late_old_pulses, "pulses", 0, partial_pulses + late_old_pulses == 0);
     measure("rise_error_to_timer",  rise_error,                     "ps", RISE_LIMIT, rise_error <= RISE_LIMIT);
     measure("width_error_to_timer", width_error,                    "ps", WIDTH_LIMIT, width_error <= WIDTH_LIMIT);
+    measure("legs_overlap",         overlaps_all,                   "times", 0, overlaps_all == 0);
+    measure("bounce_min_pulse",     bounce_pulse,                   "ps", PULSE_MIN, bounce_pulse >= PULSE_MIN);
+    measure("bounce_longest",       bounce_longest,                 "pll_b_cycles", SWITCH_CYCLES,
+            bounce_unsettled == 0 && bounce_longest <= SWITCH_CYCLES);
+    measure("bounce_missed",        bounce_missed,                  "switches", 0,
+            bounce_switches > 0 && bounce_missed == 0);
 
     if (failures == 0)
       $display("BENCH PASS");
@@ -356,7 +624,7 @@ module ftu_switch_tb;
   endfunction
 
   initial begin : watchdog
-    #5us;
+    #20us;
     $display("BENCH FAIL: time-out at %.1f ns", $realtime);
     $finish;
   end
@@ -365,6 +633,7 @@ module ftu_switch_tb;
     real phase_a;
     real phase_b;
     real wait_time;
+    int  edges;
 
     if (!$value$plusargs("sdf=%s", sdf_file)) begin
       $display("BENCH FAIL: no SDF given (+sdf=FILE)");
@@ -395,6 +664,24 @@ module ftu_switch_tb;
       source_rise[0][k] = -1.0e9;
       source_rise[1][k] = -1.0e9;
     end
+    pll_b_stopped    = 1'b0;
+    pll_b_locked     = 1'b0;
+    period_b         = PLL_B_PERIOD;
+    ratio            = "1.35/0.8 GHz";
+    window_open      = 1'b0;
+    pll_edge_time    = -1.0;
+    for (int j = 0; j < LEGS; j++)
+      window_leg_high[j] = 1'b0;
+    for (int m = 0; m < 2; m++) begin
+      window_rise[m] = -1.0;
+      window_fall[m] = -1.0;
+    end
+    bounce_switches  = 0;
+    bounce_missed    = 0;
+    bounce_unsettled = 0;
+    bounce_pulse     = 1.0e9;
+    bounce_longest   = 0.0;
+    overlaps_all     = 0;
 
     pll_a      = 1'b0;
     pll_b      = 1'b0;
@@ -433,8 +720,11 @@ module ftu_switch_tb;
     for (int k = 0; k < switches; k++) begin
       wait_time = SWITCH_GAP + real'($urandom_range(1250000, 0)) / 1000.0;
       #(wait_time / 1000.0);
+      if (k > 0)
+        close_window(selected_b ? "pll_a>pll_b" : "pll_b>pll_a", toggle_time, toggle_time, 1'b0, edges);
       steady      = 1'b0;
       selected_b  = ~selected_b;
+      open_window(selected_b);
       clk_sel     = selected_b;
       toggle_time = now_ps();
       switch_open = 1'b1;
@@ -448,7 +738,30 @@ module ftu_switch_tb;
     end
 
     #(SWITCH_GAP / 1000.0);
+    if (switches > 0)
+      close_window(selected_b ? "pll_a>pll_b" : "pll_b>pll_a", toggle_time, toggle_time, 1'b0, edges);
     measuring = 1'b0;
+
+    // clk_sel changed back in mid-switch, outside the specification's hold,
+    // first at the unrelated PLL rates, then with pll_b at exactly half of
+    // pll_a and in step. Every pll_b edge then falls on a pll_a edge, so
+    // both legs sample the select and each other's stages together, apart
+    // only by their clock arrival difference, which the unrelated rates
+    // reach only by chance.
+    if (selected_b) begin
+      selected_b = 1'b0;
+      clk_sel    = 1'b0;
+      #(SWITCH_GAP / 1000.0);
+    end
+    bounce_ratio();
+    pll_b_stopped = 1'b1;
+    #(3.0 * PLL_B_PERIOD / 1000.0);
+    pll_b_locked  = 1'b1;
+    period_b      = 2.0 * PLL_A_PERIOD;
+    ratio         = "1.35/0.675 GHz";
+    #(SWITCH_GAP / 1000.0);
+    bounce_ratio();
+
     report();
     $finish;
   end

@@ -109,6 +109,14 @@ foreach unit {u_dispatch u_hash u_export u_regs u_scanner g_bank\[0\].u_engine g
 }
 lappend probes [list "SRAM in bank 0" "[only_cell {g_bank\[0\].u_engine.g_macro\[0\].u_sram.u_macro}]/clk"]
 
+# Gated legs of both muxes, for the overlap and settling checks
+set legs {}
+foreach mux {u_pll_mux u_scan_mux} {
+    foreach leg {0 1} {
+        lappend legs "[only_cell u_clocking.$mux.u_leg${leg}_gate*]/GCLK"
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Arrivals of each PLL alone
 # ----------------------------------------------------------------------------
@@ -162,7 +170,20 @@ foreach probe $probes a $arrival_a b $arrival_b {
     puts $out "assign probe_clock\[$index\] = [verilog_name [lindex $probe 1]];"
     incr index
 }
+puts $out "localparam int LEGS = [llength $legs];"
+puts $out "wire \[LEGS-1:0\] leg_clock;"
+puts $out "string leg_pin \[LEGS\];"
+set index 0
+foreach leg $legs {
+    puts $out "assign leg_clock\[$index\] = [verilog_name $leg];"
+    incr index
+}
 puts $out "initial begin"
+set index 0
+foreach leg $legs {
+    puts $out "    leg_pin\[$index\] = \"[string map {\\ {}} $leg]\";"
+    incr index
+}
 set index 0
 foreach probe $probes a $arrival_a b $arrival_b {
     puts $out "    probe_name\[$index\] = \"[lindex $probe 0]\";"
