@@ -81,8 +81,9 @@ $(GATESIM_DEF):
 endif
 
 # A run passes when the simulator exits 0, no line says BENCH FAIL and its
-# last verdict says BENCH PASS.
-gatesim_verdict = grep -E '^(MEASURE|INFO (netlist|design|scan_clk|capture))' $(1); \
+# last verdict says BENCH PASS. The switching run's line for each switch is
+# shown with the measurements.
+gatesim_verdict = grep -E '^(SWITCH|MEASURE|INFO (netlist|design|scan_clk|capture))' $(1); \
     if [ $$code -eq 0 ] && [ "$$(grep -E '^BENCH (PASS|FAIL)' $(1) | tail -n 1)" = "BENCH PASS" ] \
         && ! grep -q 'BENCH FAIL' $(1); then echo "PASS  $(2)"; \
     else echo "FAIL  $(2) ($(1), exit $$code)"; exit 1; fi
