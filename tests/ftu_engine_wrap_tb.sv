@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// ftu_engine_wrap_tb.sv  Engine test of the counter-wrap overflow records
+// ftu_engine_wrap_tb.sv  Engine test of overflow records and idle
 // ----------------------------------------------------------------------------
 
 module ftu_engine_wrap_tb;
@@ -81,6 +81,7 @@ module ftu_engine_wrap_tb;
   record_t       received[$];
   int            ready_percent;
   random_source  rnd;
+  bit            scan_only;
 
   function automatic void fail(input string text);
     errors++;
@@ -113,6 +114,12 @@ module ftu_engine_wrap_tb;
     #((SAMPLE_PS + DRIVE_PS) * 1ps);
     rec_ready = ready;
   end
+
+  // Scan operations do not count against idle, so while one passes the
+  // pipeline with no update in the engine, idle stays high in every cycle.
+  always @(sample)
+    if (scan_only && idle !== 1'b1)
+      fail("idle low with only a scan operation in the engine");
 
   task automatic next_cycle();
     @(sample);
@@ -217,6 +224,7 @@ module ftu_engine_wrap_tb;
     int      cycles;
     if (table_model.scan(kind, index, now, timeout, age_en, r))
       expected.push_back(r);
+    scan_only   = 1'b1;
     scan_valid  = 1'b1;
     scan_kind   = kind;
     scan_bucket = BW'(bucket_of_index(index));
@@ -230,6 +238,7 @@ module ftu_engine_wrap_tb;
       fail("scan operation never taken");
     scan_valid = 1'b0;
     wait_idle();
+    scan_only  = 1'b0;
   endtask
 
   // records so far against the model, in order, and the SRAM word
@@ -368,6 +377,7 @@ module ftu_engine_wrap_tb;
     rnd           = new(5);
     table_model   = new();
     ready_percent = 100;
+    scan_only     = 1'b0;
     clk           = 1'b0;
     rst           = 1'b1;
     upd_valid     = 1'b0;
