@@ -46,7 +46,7 @@ CI_LOG         := $(BUILD)/ci
 ci:
 	@mkdir -p $(CI_LOG)
 	@rm -f $(CI_LOG)/*.status
-	-@$(MAKE) --no-print-directory -j2 ci-function ci-implementation
+	-@$(MAKE) --no-print-directory -j3 ci-function ci-implementation ci-runs
 	@passed=$$(grep -l '^0$$' $(CI_LOG)/*.status | wc -l); \
 	 failed=$$(grep -L '^0$$' $(CI_LOG)/*.status | wc -l); \
 	 for status in $(CI_LOG)/*.status; do \
@@ -59,10 +59,15 @@ ci:
 ci_step = { $(2); } > $(CI_LOG)/$(1).log 2>&1; echo $$? > $(CI_LOG)/$(1).status; \
           cat $(CI_LOG)/$(1).log
 
-CI_STEPS := 8
+CI_STEPS := 9
 
 ci-function:
 	@$(call ci_step,function,signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION) -j 4 --out $(BUILD)/signoff/ci-function)
+
+# Every run of the testbench, with the clock mux probe that the sign-off
+# command's bench may not use (the changed-back select of clock_bounce)
+ci-runs:
+	@$(call ci_step,bench-runs,$(MAKE) --no-print-directory sim)
 
 # Synthesis, the layout through detailed routing with the placement and flow
 # gates, the early sign-off on the placed DEF, and the proofs of the
@@ -78,7 +83,7 @@ ci-implementation:
 	@$(call ci_step,equivalence-final,$(MAKE) --no-print-directory equivalence \
 	    EQ_NETLIST=$(LAYOUT_FINAL)/ftu.v EQ_DIR=$(BUILD)/eqfinal)
 
-.PHONY: ci ci-function ci-implementation
+.PHONY: ci ci-function ci-implementation ci-runs
 
 # ----------------------------------------------------------------------------
 # Sign-off
