@@ -31,6 +31,7 @@ include tools/sim.mk
 include tools/synth.mk
 include tools/layout.mk
 include tools/gatesim.mk
+include tools/handoff.mk
 include mk/measure.mk
 
 # ----------------------------------------------------------------------------
@@ -129,5 +130,7 @@ help:
 	@echo "make synth     synthesis"
 	@echo "make place     flow through placement"
 	@echo "make signoff   full rebuild and sign-off"
+	@echo "make handoff   hand-off views from the final layout"
+	@echo "make handoff-check  abstract and LEF checks of the views"
 
 .PHONY: help
