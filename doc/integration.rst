@@ -49,6 +49,64 @@ views are listed in the table below.
 Copies of the LEF abstract and the six Liberty files are committed under
 ``views/``, so that the chip can take them from a checkout without building.
 
+2.1 Parasitics and constraints
+------------------------------
+
+The SPEF is extracted as the sign-off timing extracts it, with the kit's rules
+and the platform's via resistances. ASAP7 has one rule set, so the SS and FF
+files hold the same extraction. Each SDC stands alone: the files that the mode
+sources are resolved, and each port budget names as its reference pin the
+register clock pin nearest the mean clock arrival at SS. The ports have no
+driving cell in it, since the chip drives them with its own cells.
+
+2.2 Timing abstracts
+--------------------
+
+Each Liberty view is written in a session of its own, from the routed database
+with its parasitics and the mode's constraints with the 5% derates, but without
+the driving cells, which would otherwise enter every arc. The library and the
+cell are named ``ftu``. The views follow these rules:
+
+* Setup, hold, recovery and removal values include the derates.
+* Delay arcs do not include them, the clock tree paths among them. The chip
+  applies its own 5% to this cell as to its other cells.
+* Where two arcs join the same pins, the one with an ``sdf_cond`` holds the
+  early delays, so that a timer takes it for hold.
+* The reset pins reach the clear and preset pins of registers and are written
+  with recovery and removal checks.
+* Each clock pin carries its insertion delay as minimum and maximum clock tree
+  paths, without derates.
+* The area is that of the die, and the leakage is that of every cell and macro
+  at the view's corner.
+
+2.3 Abstract and LEF checks
+---------------------------
+
+``make handoff-check`` reads each abstract into a wrapper in place of the block
+and compares the worst setup and hold slack at every port, and the earliest and
+latest insertion delay at every clock pin, with the flat routed block timed by
+the sign-off timer at the same corner. Both sides take the clocks and port
+budgets of the limits, on the clock that the mode gives each port, the derates,
+and the mode's constraints that name only ports. On the asynchronous ports
+these constraints lose ``-ignore_clock_latency``, because an abstract holds
+every time from its own clock pins. Paths that end at no register and no port
+take no part on either side. A port fails when its slack differs by more than
+the tolerance, or when it is timed on one side only.
+
+The tolerance is 2.5 ps. It is the sum of two differences, measured on the
+layout of the views. An abstract reproduces the timing of the timer that wrote
+it within 0.01 ps at inputs, whose checks lie on its table points, and within
+1.16 ps at outputs, whose loads of 4 and 10 fF fall between its load points.
+That timer and the sign-off timer differ by up to 1.71 ps on the same flat
+block, on scan inputs through about 0.9 ns of hold buffers, and by up to 1.11
+ps on outputs. The larger sum, 2.27 ps for outputs, is rounded up to 2.5 ps,
+which is 0.34% of the pll_a period.
+
+The same target compares the LEF with the final DEF: the die size, each pin's
+layer and boxes, the supply pins on M8 and M9, obstructions that cover M1 to M7
+but the pins and exactly the reserved stripes, and the block's own shapes, none
+of which lies in a stripe or outside an obstruction or pin.
+
 3 Floorplan
 ===========
 
