@@ -28,6 +28,41 @@ name = "shift"
 sdc  = ["constraints/ftu_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# The committed LEF and timing abstracts against those that make handoff
+# builds from the final database
+
+[[rebuilt]]
+committed = "views/ftu.lef"
+built     = "build/handoff/ftu.lef"
+
+[[rebuilt]]
+committed = "views/ftu_fast_ss.lib"
+built     = "build/handoff/ftu_fast_ss.lib"
+
+[[rebuilt]]
+committed = "views/ftu_fast_ff.lib"
+built     = "build/handoff/ftu_fast_ff.lib"
+
+[[rebuilt]]
+committed = "views/ftu_slow_ss.lib"
+built     = "build/handoff/ftu_slow_ss.lib"
+
+[[rebuilt]]
+committed = "views/ftu_slow_ff.lib"
+built     = "build/handoff/ftu_slow_ff.lib"
+
+[[rebuilt]]
+committed = "views/ftu_shift_ss.lib"
+built     = "build/handoff/ftu_shift_ss.lib"
+
+[[rebuilt]]
+committed = "views/ftu_shift_ff.lib"
+built     = "build/handoff/ftu_shift_ff.lib"
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 
