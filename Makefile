@@ -91,9 +91,11 @@ ci-implementation:
 # ----------------------------------------------------------------------------
 
 # Rebuilds what has changed, from synthesis to the GDS, then runs the flow
-# gate, the own measurements and netlist simulations, and the sign-off
-# command. Every step runs after a failure too, and the last lines name
-# each. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# gate, the own measurements and netlist simulations, builds and checks the
+# hand-off views, and runs the sign-off command, whose rebuilt check holds
+# the committed views to the ones just built. Every step runs after a
+# failure too, and the last lines name each. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv.
 SIGNOFF_STEPS := $(BUILD)/signoff-steps
 SIGNOFF_OUT   := $(BUILD)/signoff/ftu
 SIGNOFF_FLAGS ?=
@@ -111,6 +113,8 @@ signoff:
 	@$(call signoff_step,switch-ff,$(MAKE) --no-print-directory gatesim-switch GATESIM_CORNER=ff)
 	@$(call signoff_step,scan-shift,$(MAKE) --no-print-directory gatesim-scan GATESIM_CORNER=ss)
 	@$(call signoff_step,reset4,$(MAKE) --no-print-directory reset4)
+	@$(call signoff_step,handoff,$(MAKE) --no-print-directory handoff)
+	@$(call signoff_step,handoff-check,$(MAKE) --no-print-directory handoff-check)
 	@$(call signoff_step,signoff,signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT))
 	@for status in $(SIGNOFF_STEPS)/*.status; do \
 	   printf '%-14s %s\n' $$(basename $$status .status) $$(test "$$(cat $$status)" = 0 && echo PASS || echo FAIL); \
