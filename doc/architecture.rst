@@ -676,10 +676,13 @@ on the corridor. ``pll_a`` and ``pll_b`` are neighbouring pins.
 
 Signals route on M1 to M7, and M8 and M9 carry power. A third of the M7 tracks
 is left to the chip's north-south trunks. M7 runs north-south at a 64 nm pitch,
-so the 200 um core holds 3,125 tracks, of which 1,042 are reserved. The
-reservation is laid as ten routing blockages over the full height, one in each
-tenth of the core width and a third of that tenth wide (6.72 um or 105 tracks,
-1,050 tracks in all). The block's abstract leaves these stripes open.
+so the 194.346 um core holds 3,037 tracks, of which at least 1,013 are
+reserved. The reservation is laid as routing blockages over the full height on
+the column grid of the macro rows, whose pitch is a quarter of a bank pair
+(8.985 um). Each column holds a stripe a third of the column wide, centred on
+its grid line, and each core edge holds a stripe from the edge to its outer
+strap pair. The 23 stripes hold 1,018 tracks (33.5%), and the block's abstract
+leaves them open.
 
 8 Power
 =======
