@@ -53,6 +53,14 @@ sum at a mux output (ps).
      - 0.37
      - 1,421
      - kept
+   * - r05d
+     - r05c with the confirm flops fixed beside their gates like the other
+       leg flops
+     - +38.9 / +7.5
+     - 69.9 / 69.9
+     - 0.28
+     - not read
+     - not taken, see section 5
    * - r05f
      - r05c with the macros turned, read data next to the middle band
      - +38.8 / +8.0
@@ -122,11 +130,27 @@ pll_a's port buffer to LVT::
 
 Every set of up to three swaps, timed on the same routed layout (835 sets in
 each of the four runs), reached 0.35 ps at best, and the turned layout r05f
-0.35 ps. Three attempts therefore missed, and the row stays with 0.37 ps and its
-cause: the first mux's cells stretch the high phase differently at SS and FF,
-and no Vt mix of the root cells brings both corners within 0.3 ps. A fixed
-load behind the second mux's inverter, the remedy for full2's figure, was not
-tried, since that output no longer binds (0.19 ps at SS, 0.30 ps at FF).
+0.35 ps. A fixed load behind the second mux's inverter, the remedy for full2's
+figure, was not tried, since that output no longer binds (0.19 ps at SS, 0.30
+ps at FF).
+
+The cause lies ahead of the first mux. The clock root script fixed the sync,
+enable and on flops of each leg beside the leg's gate, but the new confirm
+flops were left to the placer, which put pll_a's a few rows away on the
+port buffer's net. Fixed beside their gates (r05d), the trim reached 0.28 ps,
+with pll_a's first-mux sum at -0.20 ps at SS::
+
+    Root pick: worst shift 0.41 ps measured, 0.28 ps with 2 swaps, figures -0.20 -0.09 -0.11 -0.06 -0.06 0.05 0.23 0.28
+
+That change of the placement's start also moved the clock tree. The core
+registers' arrivals spread over 33 ps at SS instead of 20, and four SRAM clock
+pins came out late (366 to 369 ps) while others stayed near 304 ps, so the core
+skew rose to 69.9 ps against 60. r05d was not taken. The SRAM clock hookup is
+chosen on placement estimates of the tree's wires, whose error on routed wires
+here reached 30 ps, and the 30 ps lead of the SRAM clocks leaves only 30 ps of
+the 60 ps skew bound to the registers. Release 1.0 keeps r05c, whose sum is
+0.37 ps and whose pll_a pulse at the first mux output is 369.92 ps in the
+switching simulation at SS.
 
 6 Global-route overflow
 =======================

@@ -85,6 +85,52 @@ edges above the derated capacity (the router had free tracks on each).
      - router 0, deck 0
      - 16,131 um2 cells, 56,461 um2 die
 
+   * - r05a
+     - 9b51ca7
+     - detailed route, GDS
+     - +48.0
+     - 0
+     - +7.7
+     - 1,421
+     - router 0
+     - 16,277 um2 cells, 68.6% utilization
+   * - r05b
+     - 9e60c56 and changes
+     - detailed route, GDS
+     - +60.9
+     - 0
+     - +7.0
+     - not read
+     - router 0
+     - 68.8% utilization
+   * - r05c
+     - a4ebcba
+     - detailed route, GDS
+     - +48.0
+     - 0
+     - +7.7
+     - 1,421
+     - router 0
+     - 16,277 um2 cells, 68.6% utilization
+   * - r05d
+     - a4ebcba and changes
+     - detailed route, GDS
+     - +38.9
+     - 0
+     - +7.5
+     - not read
+     - router 0
+     - 68.6% utilization
+   * - r05f
+     - 9e60c56 and changes
+     - detailed route, GDS
+     - +38.8
+     - 0
+     - +8.0
+     - 2
+     - router 0
+     - 68.4% utilization
+
 2 Records
 =========
 
@@ -93,6 +139,8 @@ edges above the derated capacity (the router had free tracks on each).
 * full1_signoff.rst: the first whole sign-off run.
 * r04_grid_and_test_modes.rst: the grid and stripe fixes and the test-mode hold repair (r04a to r04c).
 * full2_signoff.rst: the second whole sign-off run, SIGNOFF PASS.
+* r05_closure_layouts.rst: the mux legs, scan clock legs, root trim and the
+  cause of the global-route overflow (r05a to r05f).
 
 runs/signoff.csv holds the main figures of full2, written by the sign-off
 command with ``--record``.
