@@ -285,7 +285,7 @@ other modes. ``clk_sel`` and the three resets are asynchronous inputs.
 
 The insertion delay of a clock is its latest rise arrival at a register or
 macro clock pin, counted from the block's pin without the chip's driver. The
-figures, measured on the hand-off layout in run TBD-RUN, are given in the table
+figures, measured on the hand-off layout in run full3 (commit 93e26a5), are given in the table
 below.
 
 .. list-table::
@@ -301,38 +301,38 @@ below.
      - fast
      - 380 ps
      - 355.3 ps
-     - TBD
-     - TBD-RUN
+     - 224.2 ps
+     - full3
    * - ``pll_b``
      - slow
      - 380 ps
-     - TBD
-     - TBD
-     - TBD-RUN
+     - 347.8 ps
+     - 221.1 ps
+     - full3
    * - ``pll_a`` against ``pll_b``, sink by sink
      - fast and slow
      - 25 ps
      - 7.6 ps
-     - TBD
-     - TBD-RUN
+     - 3.1 ps
+     - full3
    * - ``clk_io``
      - fast and slow
      - none
-     - about 250 ps
-     - TBD
-     - TBD-RUN
+     - 256.0 ps
+     - 175.3 ps
+     - full3
    * - ``clk_reg``
      - fast and slow
      - none
-     - about 85 ps
-     - TBD
-     - TBD-RUN
+     - 86.5 ps
+     - 50.8 ps
+     - full3
    * - ``scan_clk``, all three trees
      - shift
      - none
-     - TBD
-     - TBD
-     - TBD-RUN
+     - 296.2 ps
+     - 197.8 ps
+     - full3
 
 The skew limit is 60 ps in each domain, and in shift mode over the sinks of all
 three trees. Because pll_a and pll_b reach the same sinks through one tree, the
@@ -524,7 +524,7 @@ height. The LEF abstract also gives each supply pin every M8 strap of its net,
 which runs the full width, so the chip's grid can connect to either layer.
 
 The power and IR drop figures of the block are given in the table below. They
-come from run TBD-RUN, and they are estimates because the SRAM has a typical view only.
+come from run full3 (commit 93e26a5), and they are estimates because the SRAM has a typical view only.
 
 .. list-table::
    :header-rows: 1
