@@ -130,6 +130,15 @@ edges above the derated capacity (the router had free tracks on each).
      - 2
      - router 0
      - 68.4% utilization
+   * - full3
+     - 93e26a5 (layout of a4ebcba)
+     - make signoff (sign-off PASS)
+     - +45.7
+     - 0
+     - +7.6
+     - 1,421 (global route)
+     - router 0, deck 0
+     - 16,114 um2 cells, 56,461 um2 die
 
 2 Records
 =========
@@ -141,6 +150,9 @@ edges above the derated capacity (the router had free tracks on each).
 * full2_signoff.rst: the second whole sign-off run, SIGNOFF PASS.
 * r05_closure_layouts.rst: the mux legs, scan clock legs, root trim and the
   cause of the global-route overflow (r05a to r05f).
+* full3_signoff.rst: ``make signoff`` from a clean checkout, SIGNOFF PASS with
+  three own scripts failing.
+* full3_switching.rst: the switching simulation of full3, switch by switch.
 
-runs/signoff.csv holds the main figures of full2, written by the sign-off
+runs/signoff.csv holds the main figures of full3, written by the sign-off
 command with ``--record``.
