@@ -534,10 +534,10 @@ come from run full3 (commit 93e26a5), and they are estimates because the SRAM ha
      - Result
    * - Power on the testbench's sustained workload
      - none
-     - 160.5 mW, of which 100.9 mW in the SRAMs
+     - 161.8 mW, of which 100.9 mW in the SRAMs
    * - Static IR drop per rail at the typical corner (0.7 V)
      - 2.5%
-     - 0.69%
+     - 0.74%
 
 The static IR drop counts 2.5 mW for each SRAM (40 mW in all), as the
 specification sets, while the power analysis of the workload gives the SRAMs
