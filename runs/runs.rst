@@ -139,6 +139,15 @@ edges above the derated capacity (the router had free tracks on each).
      - 1,421 (global route)
      - router 0, deck 0
      - 16,114 um2 cells, 56,461 um2 die
+   * - release 1.0
+     - 4edc2a1 (design of 93e26a5)
+     - release run (sign-off PASS)
+     - +45.7
+     - 0
+     - +7.6
+     - not read
+     - router 0, deck 0
+     - 16,114 um2 cells, 56,461 um2 die
 
 2 Records
 =========
@@ -153,6 +162,8 @@ edges above the derated capacity (the router had free tracks on each).
 * full3_signoff.rst: ``make signoff`` from a clean checkout, SIGNOFF PASS with
   three own scripts failing.
 * full3_switching.rst: the switching simulation of full3, switch by switch.
+* release_1_0.rst: the release run of release 1.0 from a clean checkout,
+  SIGNOFF PASS, with the own scripts and the hand-off checks on bad inputs.
 
 runs/signoff.csv holds the main figures of full3, written by the sign-off
 command with ``--record``.
