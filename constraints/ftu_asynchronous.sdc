@@ -31,7 +31,11 @@ if {$io_clock ne $core_clock} {
     set_max_delay [get_property [get_clocks $reg_clock] period] -ignore_clock_latency -from $reset_ports -to [get_clocks $reg_clock]
 }
 
-# clk_sel is static and only the PLL mux's leg synchronizers sample it
+# clk_sel is asynchronous to every clock and may change at any time, also
+# back again while a switch is under way (Boatbill-FTU Interface
+# Specification, section 13, clock switching and scan entry). Only the PLL
+# mux's leg synchronizers sample it, so its delay is bounded by a pll_a bit
+# time and it has no hold check.
 set_max_delay $pll_a_bit_bound -ignore_clock_latency -from [get_ports clk_sel]
 set_false_path -hold -from [get_ports clk_sel]
 

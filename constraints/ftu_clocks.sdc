@@ -20,6 +20,11 @@ set_clock_uncertainty -setup 150 [get_clocks clk_reg]
 set_clock_uncertainty -setup 150 [get_clocks scan_clk]
 set_clock_uncertainty -hold    8 [all_clocks]
 
+# Clock slew: at most 90 ps at every pin of the clock trees, an eighth of the
+# core period (architecture, clock trees). The tree is built to it at SS, and
+# the own clock slew measurement judges every pin at SS and FF in each mode.
+set_max_transition 90 -clock_path [all_clocks]
+
 # Tree latency
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
