@@ -59,7 +59,7 @@ while {[gets $channel_config line] >= 0} {
 }
 close $channel_config
 foreach name {MAX_ROUTING_LAYER MIN_ROUTING_LAYER M7_RESERVED BANK_CHANNEL CORRIDOR_MIN
-              MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y ROW_MIN_WIDTH CORE_AREA DIE_AREA
+              MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y MACRO_EDGE_STRIP ROW_MIN_WIDTH CORE_AREA DIE_AREA
               CELL_AREA_RECORDED CORE_UTILIZATION_PCT CORE_ASPECT MACRO_NAME} {
     if {![info exists setting($name)]} {
         puts "FAIL inputs: flow/config.mk sets no $name"
@@ -152,6 +152,13 @@ set m4_lines [[$block findTrackGrid [$tech findLayer M4]] getGridY]
 set m4_first [lindex $m4_lines 0]
 set m4_step  [expr {[lindex $m4_lines 1] - $m4_first}]
 
+# The strip between each macro row and its core edge holds four rows beyond
+# the halo, for the SRAM clock buffers
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set edge_strip [expr {round($setting(MACRO_EDGE_STRIP) * $dbu)}]
+verdict macros.strip [expr {$edge_strip >= round($target(halo) * $dbu) + 4 * $row_height}] \
+    "clock strip $setting(MACRO_EDGE_STRIP) um, halo $target(halo) um, rows [um $row_height] um"
+
 set banks [dict create]
 set named 1
 foreach inst $macros {
@@ -185,7 +192,7 @@ set index 0
 foreach pair $pairs {
     lassign $pair bank west east
     set row [expr {$index < $pairs_per_row ? "north" : "south"}]
-    set allowed [expr {$row eq "north" ? {MX R180} : {R0 MY}}]
+    set allowed [expr {$row eq "north" ? {R0 MY} : {MX R180}}]
     set west_box [$west getBBox]
     set east_box [$east getBBox]
     foreach inst [list $west $east] side {west east} {
@@ -194,7 +201,10 @@ foreach pair $pairs {
             set orient_ok 0
             lappend turned "[$inst getName] [$inst getOrient]"
         }
-        if {($row eq "north" && [$box yMax] != $core_uy) || ($row eq "south" && [$box yMin] != $core_ly)} {
+        # The clock strip, plus at most one M4 pitch that puts the pins on
+        # their tracks
+        set strip [expr {$row eq "north" ? $core_uy - [$box yMax] : [$box yMin] - $core_ly}]
+        if {$strip < $edge_strip || $strip >= $edge_strip + $m4_step} {
             set edge_ok 0
         }
         lassign [$inst getLocation] x y
@@ -202,11 +212,11 @@ foreach pair $pairs {
             set grid_ok 0
         }
 
-        # Signal pins on the channel side, clock at the middle band's end
+        # Signal pins on the channel side, clock at the core edge's end
         set clock_box [[$inst findITerm clk] getBBox]
         set clock_y [expr {([$clock_box yMin] + [$clock_box yMax]) / 2}]
         set pins_at_west [expr {[$clock_box xMin] - [$box xMin] < [$box xMax] - [$clock_box xMax]}]
-        set clock_inner [expr {$row eq "north" ? $clock_y - [$box yMin] < [$box getDY] / 4 : [$box yMax] - $clock_y < [$box getDY] / 4}]
+        set clock_inner [expr {$row eq "north" ? [$box yMax] - $clock_y < [$box getDY] / 4 : $clock_y - [$box yMin] < [$box getDY] / 4}]
         if {($side eq "west" && $pins_at_west) || ($side eq "east" && !$pins_at_west) || !$clock_inner} {
             set facing_ok 0
             lappend away "[$inst getName] faces away"
@@ -222,9 +232,9 @@ foreach pair $pairs {
     lappend channels [list $bank [$west_box xMax] [$west_box yMin] [$east_box xMin] [$west_box yMax] $row [$west_box xMin]]
     incr index
 }
-verdict macros.orientation $orient_ok "north MX and R180, south R0 and MY[join [linsert $turned 0 {}] {, }]"
-verdict macros.facing $facing_ok "pins open into $target(channel) um channels, clock pins next to the middle band[join [linsert $away 0 {}] {, }]"
-verdict macros.edges $edge_ok "rows against the north and south core edges"
+verdict macros.orientation $orient_ok "north R0 and MY, south MX and R180[join [linsert $turned 0 {}] {, }]"
+verdict macros.facing $facing_ok "pins open into $target(channel) um channels, clock pins at the core edge[join [linsert $away 0 {}] {, }]"
+verdict macros.edges $edge_ok "rows [um $edge_strip] um off the north and south core edges"
 verdict macros.grid [expr {$grid_ok && $track_ok}] "on the manufacturing grid, pins on the M4 tracks"
 
 # Banks in order from west to east in each row

@@ -56,6 +56,10 @@ export M7_RESERVED       = 0.3333
 export MACRO_PLACE_HALO  = 1 1
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
+# Strip between each macro row and its core edge: four rows beyond the halo
+# for the SRAM clock buffers beside the clock pins. Row cutting keeps no
+# rows beside a macro in a band of two rows or less.
+export MACRO_EDGE_STRIP  = 2.16
 export TAP_DISTANCE      = 25
 export ROW_MIN_WIDTH     = 14
 

@@ -70,13 +70,17 @@ if {$clock_top eq ""} {
     error "macro_place: $::env(MACRO_NAME) has no pin clk"
 }
 
-# Pins face the channel and the clock end faces the middle band.
+# Pins face the channel, and the clock end faces the core edge, so that the
+# read data pins at the other end lie next to the middle band, where their
+# loads are. With the read pins at the far end of the channels, their loads
+# sat at the core edge and their nets crossed the macros on M6, which
+# overflowed there (run record r05, section 6).
 set orientations {0,0 R0 1,0 MY 0,1 MX 1,1 R180}
-set flip(north,west) [format "%d,%d" $pins_west $clock_top]
-set flip(north,east) [format "%d,%d" [expr {!$pins_west}] $clock_top]
-set flip(south,west) [format "%d,%d" $pins_west [expr {!$clock_top}]]
-set flip(south,east) [format "%d,%d" [expr {!$pins_west}] [expr {!$clock_top}]]
-foreach row {north south} allowed {{MX R180} {R0 MY}} {
+set flip(north,west) [format "%d,%d" $pins_west [expr {!$clock_top}]]
+set flip(north,east) [format "%d,%d" [expr {!$pins_west}] [expr {!$clock_top}]]
+set flip(south,west) [format "%d,%d" $pins_west $clock_top]
+set flip(south,east) [format "%d,%d" [expr {!$pins_west}] $clock_top]
+foreach row {north south} allowed {{R0 MY} {MX R180}} {
     foreach side {west east} {
         set orient($row,$side) [dict get $orientations $flip($row,$side)]
         if {$orient($row,$side) ni $allowed} {
@@ -101,6 +105,11 @@ proc track_offset {inst first step} {
     return [expr {($y - $first) % $step}]
 }
 
+# The macro rows stand a strip off the north and south core edges, whose
+# rows beyond the macros' halo take the SRAM clock buffers beside the clock
+# pins (cts_post.tcl).
+set edge_strip [expr {round($::env(MACRO_EDGE_STRIP) * $dbu)}]
+
 set index 0
 foreach pair $pairs {
     lassign $pair bank west_macro east_macro
@@ -108,12 +117,12 @@ foreach pair $pairs {
         set row   north
         set slot  $index
         set start [expr {$core_lx + $strip_north}]
-        set y     [expr {$core_uy - $macro_height}]
+        set y     [expr {$core_uy - $edge_strip - $macro_height}]
     } else {
         set row   south
         set slot  [expr {$index - $pairs_per_row}]
         set start [expr {$core_lx + $strip_south}]
-        set y     $core_ly
+        set y     [expr {$core_ly + $edge_strip}]
         if {$slot >= $pairs_per_row / 2} {
             incr start $corridor
         }
