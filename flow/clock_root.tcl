@@ -163,9 +163,13 @@ lappend clock_cells \
     [place_fixed $block u_clocking.u_reg_mux.u_mux        [expr {$reg_x - $flop_off}] [row_y $block 2]] \
     [place_fixed $block u_clocking.u_reg_mux.u_select_inv [expr {$reg_x - $flop_off}] [row_y $block 3]]
 
-# Leg flops beside their gates, on their leg's side
-foreach mux {pll scan} first_row {0 3} {
-    foreach flop {sync enable on} row [list $first_row [expr {$first_row + 1}] [expr {$first_row + 2}]] {
+# Leg flops beside their gates, on their leg's side, all four of each leg.
+# Left to the placer, pll_a's confirm flop went a few rows away onto the
+# port buffer's net, whose longer wire widened the rise-to-fall sum at the
+# first mux (run record r05, section 5).
+foreach mux {pll scan} first_row {0 4} {
+    foreach flop {sync confirm enable on} row [list $first_row [expr {$first_row + 1}] [expr {$first_row + 2}] \
+            [expr {$first_row + 3}]] {
         lappend clock_cells \
             [place_fixed $block u_clocking.u_${mux}_mux.u_leg0_$flop [expr {$centre - $flop_off - 1500}] [row_y $block $row]] \
             [place_fixed $block u_clocking.u_${mux}_mux.u_leg1_$flop [expr {$centre + $flop_off + 1500}] [row_y $block $row]]
