@@ -105,6 +105,11 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 # constraints see the tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 5
+# The SRAM clocks arrive this much ahead of the mean of their engines'
+# registers at SS, in ps (architecture, clock tree, SRAM clock lead): the
+# SRAM sub-tree is built after the tree, and its root cells' Vt flavours are
+# set on the routed wires.
+export SRAM_CLOCK_LEAD        = 5
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 

@@ -89,16 +89,36 @@ estimate_parasitics -placement
 # SRAM clocks
 # ----------------------------------------------------------------------------
 
-# Each SRAM gets a buffer at its clock pin, fed from the net of the free
-# (ungated) core tree whose arrival puts the pin about 30 ps ahead of its
-# engine's registers. That closes the SRAM's input hold with few delay cells
-# and gives the read data the same time back.
-set sram_lead      30.0
-set sram_buffer    BUFx8_ASAP7_75t_SL
-set buffer_delay   28.0
-set wire_ps_per_um 0.10
-set reach_um       90.0
-set trials         5
+# The SRAMs have a clock sub-tree of their own. The macros' clock pins lie at
+# the core-edge end of the bank channels, 84 um from the channel mouths, and
+# each takes 25 fF. Each channel therefore gets a leaf buffer in the strip
+# between the macro row and the core edge, beside the two clock pins that
+# open into it, and a channel buffer at its mouth that drives the leaf over
+# the macros. Two hubs in the middle band drive four channel buffers each,
+# and a centre buffer drives both hubs. Every channel buffer has the same
+# wire to its leaf, and the hubs stand at their channels' mean, so the
+# sixteen pins arrive within a few picoseconds of each other.
+#
+# The sub-tree takes its clock from the core tree's root buffer: a trunk
+# buffer beside it, a repeater half way up the corridor and a centre buffer
+# at the die's centre, which drives the hubs. That is as fast as the
+# sub-tree can be made, and it reaches the SRAMs about when the engines'
+# gated trees reach their registers. The Vt flavours of the trunk, the
+# repeater, the centre buffer and the hubs are then set on the routed wires
+# (sram_balance.tcl), which moves no wire, so that the SRAMs arrive
+# SRAM_CLOCK_LEAD ahead of the mean arrival at their engine's registers at
+# SS (SRAM clock lead in the architecture, clock tree). Tried and left: a
+# trunk from the scan mux output with BUFx2 chain cells and BUFx8 leaves,
+# channel buffers that drive the pins from the mouths without leaves, and a
+# chain of delay cells at the centre; each reached the SRAMs after the
+# registers, since a clock pin takes 25 fF and the wires are long.
+set sram_lead     $::env(SRAM_CLOCK_LEAD)
+set centre_cell   BUFx16f_ASAP7_75t_SL
+set hub_cell      BUFx16f_ASAP7_75t_SL
+set channel_cell  BUFx16f_ASAP7_75t_SL
+set leaf_cell     BUFx16f_ASAP7_75t_SL
+set trunk_cell    BUFx16f_ASAP7_75t_SL
+set mouth_um      2.0
 
 proc sta_name {odb_name} {
     return [string map {\\ {}} $odb_name]
@@ -111,32 +131,6 @@ proc pin_arrival {name} {
 proc iterm_centre {iterm} {
     set box [$iterm getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# Nets of the free core tree, from the scan mux output down through the
-# tree's buffers, with the arrival at each driver
-set root_inst [$block findInst u_clocking.u_scan_mux.u_out]
-set queue [list [[$root_inst findITerm Y] getNet]]
-set candidates {}
-while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
-        }
-    }
-    set driver_inst [$driver getInst]
-    lassign [iterm_centre $driver] x y
-    lappend candidates [list $net $x $y \
-        [pin_arrival [sta_name [$driver_inst getName]]/[[$driver getMTerm] getName]]]
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
-            lappend queue [[$inst findITerm Y] getNet]
-        }
-    }
 }
 
 # Mean arrival at each engine's registers
@@ -155,87 +149,217 @@ proc engine_arrival {bank} {
     return [expr {$sum / $count}]
 }
 
-# Candidates ranked by how near their arrival, plus the buffer's delay and
-# the wire's, comes to the target
-proc rank_nets {candidates x y target offset reach wire dbu} {
-    set ranked {}
-    foreach candidate $candidates {
-        lassign $candidate net cx cy arrival
-        set distance [expr {(abs($cx - $x) + abs($cy - $y)) / double($dbu)}]
-        if {$distance <= $reach} {
-            lappend ranked [list [expr {abs($arrival + $offset + $wire * $distance - $target)}] [lindex $candidate 0]]
-        }
+# A sub-tree buffer on a clock net of its own. Detailed placement legalizes
+# it at the end of this script.
+proc sram_tree_buffer {name master_name x y input_net} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "cts_post: no master $master_name"
     }
-    if {[llength $ranked] == 0} {
-        error "cts_post: no free tree net within $reach um"
-    }
-    return [lmap item [lsort -real -index 0 $ranked] {lindex $item 1}]
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] $y
+    $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $input_net
+    [$inst findITerm Y] connect $output
+    return $inst
 }
 
-set hung {}
-set die_middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
-foreach pin $::sram_clock_pins {
-    lassign $pin sram_name clock_net_name
-    set sram [$block findInst $sram_name]
-    if {![regexp {g_bank\\?\[(\d+)\\?\]} $sram_name -> bank]} {
-        error "cts_post: $sram_name belongs to no bank"
-    }
-    if {![info exists engine_mean($bank)]} {
-        set engine_mean($bank) [engine_arrival $bank]
-    }
-    set target [expr {$engine_mean($bank) - $sram_lead}]
+proc output_net {inst} {
+    return [[$inst findITerm Y] getNet]
+}
 
-    # Buffer just off the macro's inner end, by its clock pin
-    set clock_iterm [$sram findITerm clk]
-    lassign [iterm_centre $clock_iterm] pin_x pin_y
-    set box [$sram getBBox]
-    if {[$box yMin] > $die_middle} {
-        set buffer_y [expr {[$box yMin] - 2 * $dbu}]
-    } else {
-        set buffer_y [expr {[$box yMax] + 2 * $dbu}]
-    }
-    set ranked [rank_nets $candidates $pin_x $buffer_y $target $buffer_delay $reach_um $wire_ps_per_um $dbu]
-    $clock_iterm connect [lindex $ranked 0]
-    set buffer [insert_buffer -buffer_cell $sram_buffer -load_pins [get_pins [sta_name $sram_name]/clk] \
-        -buffer_name sram_clock_buffer -net_name sram_clock \
-        -location [list [expr {$pin_x / double($dbu)}] [expr {$buffer_y / double($dbu)}]]]
-
-    # The buffer's delay as timed on the first net ranks the nets again. The
-    # nets ranked first are then tried in turn, each timed with the buffer
-    # on it, and the one nearest the target is kept. A moved pin leaves its
-    # nets' estimates stale, so each try estimates them again.
-    set input [[$block findInst [get_full_name $buffer]] findITerm A]
-    foreach candidate $candidates {
-        if {[lindex $candidate 0] eq [lindex $ranked 0]} {
-            lassign $candidate net x y arrival
-            set distance [expr {(abs($x - $pin_x) + abs($y - $buffer_y)) / double($dbu)}]
-            set offset [expr {[pin_arrival [sta_name $sram_name]/clk] - $arrival - $wire_ps_per_um * $distance}]
-        }
-    }
-    set ranked [rank_nets $candidates $pin_x $buffer_y $target $offset $reach_um $wire_ps_per_um $dbu]
+# The row nearest a height, inside the core
+proc row_at {block y} {
     set best ""
-    foreach net [lrange $ranked 0 $trials] {
-        $input disconnect
-        $input connect $net
-        estimate_parasitics -placement
-        set miss [expr {abs([pin_arrival [sta_name $sram_name]/clk] - $target)}]
-        if {$best eq "" || $miss < [lindex $best 0]} {
-            set best [list $miss $net]
+    foreach row [$block getRows] {
+        set row_y [[$row getBBox] yMin]
+        if {$best eq "" || abs($row_y - $y) < abs($best - $y)} {
+            set best $row_y
         }
     }
-    $input disconnect
-    $input connect [lindex $best 1]
-    lappend hung [list $sram_name $bank [lindex $best 0]]
+    return $best
+}
+
+# Channels: the clock pins of a bank pair lie on either side of one channel,
+# at the same height. Pins are grouped by row and by x within 5 um.
+set die_middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
+set pins {}
+foreach pin $::sram_clock_pins {
+    set sram [$block findInst [lindex $pin 0]]
+    lassign [iterm_centre [$sram findITerm clk]] x y
+    set box [$sram getBBox]
+    set row [expr {[$box yMin] > $die_middle ? "north" : "south"}]
+    lappend pins [list $row $x $y $sram]
+}
+set channels {}
+foreach row {north south} {
+    set row_pins [lsort -integer -index 1 [lsearch -all -inline -index 0 $pins $row]]
+    set group {}
+    foreach pin $row_pins {
+        if {[llength $group] && [lindex $pin 1] - [lindex $group end 1] > 5 * $dbu} {
+            lappend channels [list $row $group]
+            set group {}
+        }
+        lappend group $pin
+    }
+    if {[llength $group]} {
+        lappend channels [list $row $group]
+    }
+}
+foreach channel $channels {
+    if {[llength [lindex $channel 1]] != 2} {
+        error "cts_post: a channel of the [lindex $channel 0] row has [llength [lindex $channel 1]] SRAM clock pins"
+    }
+}
+if {[llength $channels] * 2 != [llength $::sram_clock_pins]} {
+    error "cts_post: [llength $::sram_clock_pins] SRAM clock pins in [llength $channels] channels"
+}
+
+# Leaves in the strip at the core edge, channel buffers at the mouths
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set index 0
+set feeds {}
+foreach channel $channels {
+    lassign $channel row group
+    set x [expr {([lindex $group 0 1] + [lindex $group 1 1]) / 2}]
+    set macro_box [[lindex $group 0 3] getBBox]
+    if {$row eq "north"} {
+        set leaf_y [row_at $block [expr {[$core yMax] - $row_height}]]
+        set feed_y [row_at $block [expr {[$macro_box yMin] - round($mouth_um * $dbu)}]]
+    } else {
+        set leaf_y [row_at $block [$core yMin]]
+        set feed_y [row_at $block [expr {[$macro_box yMax] + round($mouth_um * $dbu)}]]
+    }
+    lappend feeds [list $index $row $x $feed_y $leaf_y $group]
+    incr index
+}
+
+# Hubs west and east of the die's centre line, each at its feeds' mean
+set die_centre [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+set hub_y [row_at $block $die_middle]
+foreach side {west east} {
+    set members($side) {}
+    foreach feed $feeds {
+        if {($side eq "west") == ([lindex $feed 2] < $die_centre)} {
+            lappend members($side) $feed
+        }
+    }
+    if {[llength $members($side)] == 0} {
+        error "cts_post: no channel on the $side side"
+    }
+    set sum 0
+    foreach feed $members($side) {
+        incr sum [lindex $feed 2]
+    }
+    set hub_x($side) [expr {$sum / [llength $members($side)]}]
+}
+
+# The engines' register arrivals are read before anything hangs on the
+# tree. (Hung on the scan mux output with its first cell at the centre, the
+# sub-tree's wire slowed the whole tree by 60 ps.)
+foreach pin $::sram_clock_pins {
+    regexp {g_bank\\?\[(\d+)\\?\]} [lindex $pin 0] -> bank
+    if {![info exists ::engine_mean($bank)]} {
+        set ::engine_mean($bank) [engine_arrival $bank]
+    }
+}
+
+# The tap: the tree builder's root buffer behind the scan mux. Its output
+# is the only net of the free tree before the clock gates but one leaf net,
+# and the gated trees reach the engine registers 200 ps later. The trunk
+# buffer beside the root buffer drives the wire up the corridor to a
+# repeater half way, which drives the centre buffer at the die's centre.
+set mux_net [output_net [$block findInst u_clocking.u_scan_mux.u_out]]
+set root_loads {}
+foreach iterm [$mux_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend root_loads $iterm
+    }
+}
+if {[llength $root_loads] != 1 || ![regexp {^BUF} [[[[lindex $root_loads 0] getInst] getMaster] getName]]} {
+    error "cts_post: the scan mux output drives [llength $root_loads] pins, not the tree's root buffer alone"
+}
+set root_buffer [[lindex $root_loads 0] getInst]
+set tap_net [output_net $root_buffer]
+lassign [$root_buffer getLocation] root_x root_y
+set centre_x [expr {($hub_x(west) + $hub_x(east)) / 2}]
+
+set trunk_inst [sram_tree_buffer sram_clock_trunk $trunk_cell $root_x [expr {$root_y + $row_height}] $tap_net]
+set repeater [sram_tree_buffer sram_clock_repeater $trunk_cell $centre_x [row_at $block [expr {($root_y + $hub_y) / 2}]] \
+    [output_net $trunk_inst]]
+set centre [sram_tree_buffer sram_clock_centre $centre_cell $centre_x $hub_y [output_net $repeater]]
+foreach side {west east} {
+    set hub($side) [sram_tree_buffer sram_clock_hub_$side $hub_cell $hub_x($side) $hub_y [output_net $centre]]
+    foreach feed $members($side) {
+        lassign $feed index row x feed_y leaf_y group
+        set channel_inst [sram_tree_buffer sram_clock_channel_$index $channel_cell $x $feed_y [output_net $hub($side)]]
+        set leaf_inst [sram_tree_buffer sram_clock_leaf_$index $leaf_cell $x $leaf_y [output_net $channel_inst]]
+        foreach pin $group {
+            [[lindex $pin 3] findITerm clk] connect [output_net $leaf_inst]
+        }
+    }
+}
+# The sub-tree's nets from the trunk to the leaves route at twice the width
+# and spacing, which lowers the resistance of their long wires: the
+# estimates then put the SRAMs 22 ps earlier. The routed wires put them
+# about 20 ps later than the estimates do, which the routed balance reads.
+create_ndr -name sram_clock -width *2 -spacing *2
+foreach inst [$block getInsts] {
+    if {[regexp {^sram_clock_(trunk|repeater|centre|hub_\w+|channel_\d+)$} [$inst getName]]} {
+        assign_ndr -ndr sram_clock -net [[[$inst findITerm Y] getNet] getName]
+    }
+}
+estimate_parasitics -placement
+
+# Mean lead of the SRAM clocks before their engines' registers
+proc sram_leads {} {
+    upvar #0 sram_clock_pins sram_clock_pins engine_mean engine_mean
+    set leads {}
+    foreach pin $sram_clock_pins {
+        set name [lindex $pin 0]
+        regexp {g_bank\\?\[(\d+)\\?\]} $name -> bank
+        if {![info exists engine_mean($bank)]} {
+            set engine_mean($bank) [engine_arrival $bank]
+        }
+        lappend leads [expr {$engine_mean($bank) - [pin_arrival [sta_name $name]/clk]}]
+    }
+    return $leads
+}
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# The sub-tree is dont_touch, so that repair leaves it
+foreach inst [$block getInsts] {
+    if {[regexp {^sram_clock_} [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
 }
 
 # Report of what the SRAMs got
-estimate_parasitics -placement
-puts [format "CTS post: %-52s %8s %8s %8s %8s" "SRAM" engine SRAM lead trial]
-foreach item $hung {
-    lassign $item sram_name bank trial
-    set arrival [pin_arrival [sta_name $sram_name]/clk]
-    puts [format "CTS post: %-52s %8.1f %8.1f %8.1f %8.1f" [sta_name $sram_name] $engine_mean($bank) $arrival \
-        [expr {$engine_mean($bank) - $arrival}] $trial]
+set leads [sram_leads]
+puts [format "CTS post: SRAM clock sub-tree, %d channels, lead %.1f ps (%.1f to %.1f) for %.1f ps" \
+    [llength $channels] [mean $leads] [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] $sram_lead]
+puts [format "CTS post: %-52s %8s %8s %8s" "SRAM" engine SRAM lead]
+foreach pin $::sram_clock_pins lead $leads {
+    set name [sta_name [lindex $pin 0]]
+    regexp {g_bank\[(\d+)\]} $name -> bank
+    puts [format "CTS post: %-52s %8.1f %8.1f %8.1f" $name $::engine_mean($bank) [pin_arrival $name/clk] $lead]
+}
+puts [format "CTS post: %-24s %8.1f ps" "tap [$tap_net getName]" [pin_arrival sram_clock_trunk/A]]
+foreach inst [$block getInsts] {
+    if {[regexp {^sram_clock_(trunk|repeater|centre|hub_west|channel_0|leaf_0)$} [$inst getName]]} {
+        puts [format "CTS post: %-24s %-24s %8.1f ps" [$inst getName] [[$inst getMaster] getName] \
+            [pin_arrival [$inst getName]/Y]]
+    }
+}
+# A sub-tree that misses the lead by more than 40 ps is broken, not trimmed
+if {abs([mean $leads] - $sram_lead) > 40} {
+    error "cts_post: the sub-tree leaves the SRAM clocks [format %.1f [mean $leads]] ps ahead of the registers"
 }
 
 # ----------------------------------------------------------------------------
