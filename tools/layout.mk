@@ -26,8 +26,11 @@ LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ*
 # 300 ps at SS, and the pll_a insertion passed 380 ps. BUFx4 is left out:
 # on routed wires one in the trunk drove 24 fF at a slew of 72 ps and
 # spread the core tree to 85 ps.
+# The leaves aim at 37.5 ps of slew at the registers, the libraries' own
+# pace: taken from the constraints' 90 ps clock slew limit, the aim became
+# 69 ps, and the tree took four more levels and 80 ps more insertion.
 LAYOUT_CTS_ARGS := -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
-                   -root_buf BUFx16f_ASAP7_75t_SL -max_skew 50
+                   -root_buf BUFx16f_ASAP7_75t_SL -max_skew 50 -max_slew 37.5
 
 # The netlist comes from synthesis, and -o keeps the flow from running it again.
 # The flow's make runs one job at a time even under a parallel make, such as
@@ -63,7 +66,7 @@ STAMP_layout_floorplan := flow/config.mk flow/floorplan_pre.tcl flow/outline.tcl
                           flow/layer_rc.tcl
 STAMP_layout_place     := flow/clock_root.tcl flow/scan_stitch.tcl
 STAMP_layout_cts       := flow/cts_pre.tcl flow/cts_post.tcl $(LAYOUT_WORK)/cts_args.txt
-STAMP_layout_route     := tools/route_post.tcl
+STAMP_layout_route     := tools/route_post.tcl flow/sram_balance.tcl
 STAMP_layout_final     := flow/final.tcl tools/pnr_procs.tcl
 STAMP_layout_stream    := scripts/layout_stream.py
 STAMP_layout_picture   := scripts/layout_picture.tcl
@@ -166,10 +169,24 @@ route: $(LAYOUT_DEF)/5_route.def $(LAYOUT_REPORTS)/5_route_summary.rpt $(LAYOUT_
 
 # Vt flavours of the clock root cells, picked on the routed layout so that
 # the high phase keeps its width through both muxes. The four trial runs
-# (pll_a in fast mode, pll_b in slow mode, each at SS and FF) read one SPEF.
+# (pll_a in fast mode, pll_b in slow mode, each at SS and FF) read one SPEF
+# and time every set of up to three swaps (835 sets a run, about three
+# minutes on eight threads): on the layout of release 1.1 sets of two left
+# 0.33 ps and sets of three 0.30 ps.
 LAYOUT_TRIM    := $(LAYOUT_WORK)/trim
 LAYOUT_TRIMS   := fast_slow fast_fast slow_slow slow_fast
-STAMP_layout_trim := flow/root_trim.tcl flow/root_pick.tcl scripts/measure/load.tcl scripts/measure/parasitics.tcl
+LAYOUT_TRIM_DEPTH := 3
+STAMP_layout_trim := flow/root_trim.tcl flow/root_pick.tcl scripts/measure/load.tcl scripts/measure/parasitics.tcl \
+                     $(LAYOUT_WORK)/trim_args.txt
+
+$(BUILD)/stamps/layout_trim.sha: $(LAYOUT_WORK)/trim_args.txt
+
+# The trim's depth, kept in a file whose content the trim follows
+$(LAYOUT_WORK)/trim_args.txt: FORCE
+	@mkdir -p $(@D)
+	@echo 'TRIM_DEPTH=$(LAYOUT_TRIM_DEPTH)' > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
 
 $(LAYOUT_TRIM)/root_swaps.txt: $(LAYOUT_DEF)/5_route.def $(BUILD)/stamps/layout_trim.sha
 	rm -rf $(LAYOUT_TRIM)
@@ -178,7 +195,7 @@ $(LAYOUT_TRIM)/root_swaps.txt: $(LAYOUT_DEF)/5_route.def $(BUILD)/stamps/layout_
 	    $(LAYOUT_VIEWER) -threads $(THREADS) -exit -no_init scripts/measure/parasitics.tcl > $(LAYOUT_TRIM)/parasitics.log 2>&1
 	for trial in $(LAYOUT_TRIMS); do \
 	    MEASURE_DEF=$< MEASURE_MODE=$${trial%_*} MEASURE_CORNERS=$${trial#*_} MEASURE_SPEF_DIR=$(LAYOUT_TRIM)/spef \
-	    TRIM_TABLE=$(LAYOUT_TRIM)/$$trial.tsv TRIM_DEPTH=2 \
+	    TRIM_TABLE=$(LAYOUT_TRIM)/$$trial.tsv TRIM_DEPTH=$(LAYOUT_TRIM_DEPTH) \
 	    $(LAYOUT_VIEWER) -threads 2 -exit -no_init flow/root_trim.tcl > $(LAYOUT_TRIM)/$$trial.log 2>&1 & \
 	done; \
 	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \

@@ -2,6 +2,10 @@
 # route_post.tcl  Hold and setup repair on extracted wires
 # ----------------------------------------------------------------------------
 
+# The SRAM clock lead is set on the routed wires first, so that the repairs
+# below see the clocks as they stay.
+source [file join [file dirname [info script]] .. flow sram_balance.tcl]
+
 # Global-route estimates read hold at FF about 15 ps better than extraction,
 # most at the SRAM data inputs, so hold is mended once more on the routed
 # wires, with the margin of the earlier repairs (HOLD_SLACK_MARGIN, which
