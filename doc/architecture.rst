@@ -451,11 +451,35 @@ so their difference comes only from the pin routes and the two legs of that
 mux. The two PLL pins are neighbours with matched routes, and both legs use the
 same cells.
 
-The SRAM clock pins are balanced about 30 ps ahead of the engine registers,
-inside the skew bound. SRAM input hold is 50 ps in the macro's Liberty and
-55 ps with its 10% derate, so with the 8 ps hold uncertainty an input path from
-an engine register needs 33 ps of clock-to-output and wire delay. That closes
-with at most one delay cell a pin.
+The SRAM clock pins have a sub-tree of their own, from the core tree's root
+buffer. Each macro's clock pin lies at the core-edge end of its bank channel,
+84 um from the channel mouth, and takes 25 fF, so each channel has a leaf
+buffer in the strip between the macro row and the core edge, beside the two
+clock pins that open into it. A channel buffer at the mouth drives the leaf
+over the macros, two hubs in the middle band drive four channel buffers each,
+and a trunk from the root, with a repeater half way up the corridor, drives a
+centre buffer and the hubs. The sub-tree's nets route at twice the width and
+spacing, and every channel has the same wire to its leaf, so the sixteen pins
+arrive within a few picoseconds of each other.
+
+SRAM clock lead: the SRAM clocks are meant to arrive 5 ps ahead of the mean
+arrival at their engine's registers at SS, inside the registers' own window.
+The sub-tree then adds nothing to the core skew beyond the registers' spread
+(about 20 ps at SS), which leaves the 60 ps bound its margin, and the read
+data, launched by the SRAM clock, keeps the time of the registers' clock.
+SRAM input hold is 50 ps in the macro's Liberty and 55 ps with its 10%
+derate, so an input path from an engine register needs about 50 ps of
+clock-to-output, wire and delay cells with the 8 ps hold uncertainty; repair
+adds the cells. Release 1.0 clocked the SRAMs 30 ps ahead, which saved hold
+cells but left only 30 ps of the bound to the registers, and the hookup then
+chose tree nets on placement estimates whose error on routed wires reached
+30 ps. The sub-tree is as fast as its wires allow: it reaches the SRAMs about
+when the engines' gated trees reach their registers, so the lead is set on the
+routed wires by the Vt flavours of the trunk, repeater, centre buffer and hubs,
+which can delay the SRAMs and not advance them. The clock slew at every pin of
+the clock trees is at most 90 ps at SS and FF, an eighth of the core period, as
+the constraints state, and the tree is built to a 37.5 ps aim at the
+registers.
 
 In shift mode scan_clk reaches the sinks of all three trees, which then form one
 domain with the 60 ps skew bound at SS and FF. Delay cells on the scan_clk legs
@@ -573,16 +597,22 @@ The data flows from west to east. The regions are listed below.
    * - Region
      - Place
      - Contents
+   * - North clock strip
+     - along the north core edge, 2.16 um high
+     - SRAM clock leaf buffers of the north channels, logic
    * - North macro row
-     - against the north core edge, 84 um high
+     - below the north clock strip, 84 um high
      - banks 0 to 3, two macros each
    * - Middle band
      - 132 um high
      - engine logic at the channel mouths, hash, dispatcher, scanner, packer,
        register block, clock root
    * - South macro row
-     - against the south core edge, 84 um high, split by a central corridor
+     - above the south clock strip, 84 um high, split by a central corridor
      - banks 4 and 5 west of the corridor, 6 and 7 east
+   * - South clock strip
+     - along the south core edge, 2.16 um high
+     - SRAM clock leaf buffers of the south channels, logic
    * - West strip
      - full height, beside the rows
      - ingress FIFO
@@ -593,7 +623,11 @@ The data flows from west to east. The regions are listed below.
      - centre of the south row
      - clock, reset, register and scan pins, clock muxes
 
-The rows and the band make up the height (84 + 132 + 84 = 300 um).
+The strips, rows and band make up the height (2.16 + 84 + 127.68 + 84 + 2.16
+= 300 um in this plan; the outline of the layout is 290.52 um high, and its
+middle band 118.2 um). Each clock strip holds four rows beyond the macros'
+1 um halo; row cutting keeps no rows beside a macro in a band of two rows or
+fewer.
 
 7.3 Macro rows
 --------------
@@ -601,9 +635,15 @@ The rows and the band make up the height (84 + 132 + 84 = 300 um).
 The macros of a bank face each other across a channel, so that the pins of both,
 all on one long edge on M4, open into it. In R0 the macro's clock, control and
 address pins lie at the top of that edge, write data in the middle and read data
-at the bottom. Each macro is therefore turned so that address and clock lie
-nearest the middle band, MX and R180 in the north row and R0 and MY in the
-south row.
+at the bottom. Each macro is turned so that its read data lies nearest the middle
+band and its clock, control and address at the core edge, R0 and MY in the north
+row and MX and R180 in the south row. Each read bit selects among its bank's
+four macros in the middle band: with the read pins at the core-edge end, the
+placer put those loads at the core edge and their nets crossed the macros on M6,
+which overflowed 1,421 gcell edges in release 1.0 (run record r05, section 6).
+The clock pins at the core edge get their buffers in the clock strips (clock
+tree, section 5.4); the address and control, ten pins a macro, cross the
+channel's length.
 
 A channel is 2.5 um wide and free of cells, and neighbouring banks abut. A
 channel that holds tapped rows needs at least 14 um, so four of them would take
