@@ -149,6 +149,25 @@ edges above the derated capacity (the router had free tracks on each).
      - router 0, deck 0
      - 16,114 um2 cells, 56,461 um2 die
 
+   * - r06e
+     - 5038f28 flow scripts on four threads, root trim of two swaps
+     - detailed route, GDS
+     - +22.1
+     - 0
+     - +8.0
+     - 12
+     - router 0
+     - 68.8% utilization
+   * - r06g
+     - 5038f28 (flow scripts of d58bfd5)
+     - detailed route, GDS, own measurements, switching
+     - +22.1
+     - 0
+     - +8.0
+     - 12
+     - router 0
+     - 68.8% utilization
+
 2 Records
 =========
 
@@ -164,6 +183,9 @@ edges above the derated capacity (the router had free tracks on each).
 * full3_switching.rst: the switching simulation of full3, switch by switch.
 * release_1_0.rst: the release run of release 1.0 from a clean checkout,
   SIGNOFF PASS, with the own scripts and the hand-off checks on bad inputs.
+* r06_sram_clock_layouts.rst: the turned macros, the SRAM clock sub-tree, the
+  confirm flops and the root trim of three swaps (r06a to r06g), the layout of
+  release 1.1.
 
 runs/signoff.csv holds the main figures of full3, written by the sign-off
 command with ``--record``.
