@@ -12,6 +12,13 @@ M7, leaves a third of the M7 tracks to the chip, and carries its supply on M8
 and M9. It is timed in three modes (fast, slow and shift) at the SS and FF
 corners on one routed database.
 
+These notes describe release 1.1 (commit 5038f28). The block is not signed
+off. The sign-off command's electrical check fails on the slew of 56 scan
+enable pins at SS, the worst at 354 ps against the cells' 320 ps limit. The
+scan enable is a constant in every mode of the constraints, so no timed path
+depends on those edges, but the slew stays a design-rule violation until it is
+repaired. The views below are those of this layout.
+
 2 Views
 =======
 
@@ -119,15 +126,21 @@ table below.
    * - Region
      - Place
      - Contents
+   * - North clock strip
+     - along the north edge, 2.18 um high, full width
+     - SRAM clock leaf buffers of the north channels, logic
    * - North macro row
-     - against the north edge, 84 um high, from x = 25.293 to 169.053 um
+     - y = 204.34 to 288.34 um, 84 um high, from x = 25.293 to 169.053 um
      - banks 0 and 1, four macros each
    * - Middle band
-     - 122.52 um high, full width
+     - 118.16 um high, full width
      - engines, hash, dispatcher, scanner, packer, register block, clock root
    * - South macro row
-     - against the south edge, 84 um high, split by the corridor
+     - y = 2.18 to 86.18 um, 84 um high, split by the corridor
      - bank 2 west of the corridor, bank 3 east of it
+   * - South clock strip
+     - along the south edge, 2.18 um high, full width
+     - SRAM clock leaf buffers of the south channels, logic
    * - South corridor
      - x = 88.188 to 106.158 um
      - clock, reset, register and scan control pins, clock muxes
@@ -139,9 +152,13 @@ table below.
      - egress FIFO and export registers
 
 The two macros of a pair face each other across a 2.5 um channel. The macros
-are turned so that their clock, address and enable pins lie next to the middle
-band and their read data pins at the core edge, MX and R180 in the north row
-and R0 and MY in the south row.
+are turned so that their read data pins lie next to the middle band and their
+clock, address and enable pins at the core edge, R0 and MY in the north row
+and MX and R180 in the south row. Each channel's two clock pins take their
+clock from a leaf buffer in the clock strip beside them. The SRAM clocks have
+a sub-tree of their own from the core tree's root buffer, balanced on the
+routed wires to arrive about 5 ps ahead of the mean arrival at their engine's
+registers at SS.
 
 4 Pins
 ======
@@ -285,8 +302,8 @@ other modes. ``clk_sel`` and the three resets are asynchronous inputs.
 
 The insertion delay of a clock is its latest rise arrival at a register or
 macro clock pin, counted from the block's pin without the chip's driver. The
-figures, measured on the hand-off layout in run full3 (commit 93e26a5), are given in the table
-below.
+figures, measured on the hand-off layout in run full4 (release 1.1, commit
+5038f28), are given in the table below.
 
 .. list-table::
    :header-rows: 1
@@ -300,39 +317,46 @@ below.
    * - ``pll_a``
      - fast
      - 380 ps
-     - 355.3 ps
-     - 224.2 ps
-     - full3
+     - 363.7 ps
+     - 229.2 ps
+     - full4
    * - ``pll_b``
      - slow
      - 380 ps
-     - 347.8 ps
-     - 221.1 ps
-     - full3
+     - 356.5 ps
+     - 226.3 ps
+     - full4
    * - ``pll_a`` against ``pll_b``, sink by sink
      - fast and slow
      - 25 ps
-     - 7.6 ps
-     - 3.1 ps
-     - full3
+     - 7.1 ps
+     - 2.9 ps
+     - full4
    * - ``clk_io``
      - fast and slow
      - none
-     - 256.0 ps
-     - 175.3 ps
-     - full3
+     - 247.8 ps
+     - 163.4 ps
+     - full4
    * - ``clk_reg``
      - fast and slow
      - none
-     - 86.5 ps
-     - 50.8 ps
-     - full3
+     - 79.5 ps
+     - 47.2 ps
+     - full4
    * - ``scan_clk``, all three trees
      - shift
      - none
-     - 296.2 ps
-     - 197.8 ps
-     - full3
+     - 293.9 ps
+     - 193.5 ps
+     - full4
+
+The earliest arrivals of the same run are 346.4 ps (pll_a) and 339.3 ps
+(pll_b) at SS, so the core domain spreads over 17.2 ps at SS and 19.4 ps at FF,
+and scan_clk over the three trees over 24.5 ps at SS and 35.3 ps at FF. The
+SRAM clock pins lie inside the registers' window, about 5 ps ahead of the mean
+of their engine's registers at SS. Release 1.0 clocked them about 30 ps ahead,
+and its insertion delays were 355.3 ps (pll_a) and 347.8 ps (pll_b) at SS.
 
 The skew limit is 60 ps in each domain, and in shift mode over the sinks of all
 three trees. Because pll_a and pll_b reach the same sinks through one tree, the
@@ -524,7 +548,8 @@ height. The LEF abstract also gives each supply pin every M8 strap of its net,
 which runs the full width, so the chip's grid can connect to either layer.
 
 The power and IR drop figures of the block are given in the table below. They
-come from run full3 (commit 93e26a5), and they are estimates because the SRAM has a typical view only.
+come from run full4 (release 1.1, commit 5038f28), and they are estimates
+because the SRAM has a typical view only.
 
 .. list-table::
    :header-rows: 1
@@ -534,14 +559,14 @@ come from run full3 (commit 93e26a5), and they are estimates because the SRAM ha
      - Result
    * - Power on the testbench's sustained workload
      - none
-     - 161.8 mW, of which 100.9 mW in the SRAMs
+     - 160.9 mW, of which 100.6 mW in the SRAMs
    * - Static IR drop per rail at the typical corner (0.7 V)
      - 2.5%
-     - 0.74%
+     - 0.98%
 
 The static IR drop counts 2.5 mW for each SRAM (40 mW in all), as the
 specification sets, while the power analysis of the workload gives the SRAMs
-100.9 mW from their typical view. The limit is counted from the block's own
+100.6 mW from their typical view. The limit is counted from the block's own
 supply pins. The drop in the chip's grid above those pins adds to it, so the
 chip's budget for the grid that feeds the block must leave room for the
 block's share.
