@@ -168,6 +168,16 @@ edges above the derated capacity (the router had free tracks on each).
      - router 0
      - 68.8% utilization
 
+   * - full4
+     - 5038f28 (release 1.1)
+     - make signoff and release run (sign-off FAIL, electrical)
+     - +18.6
+     - 0
+     - +7.9
+     - 12 (global route)
+     - router 0, deck 0
+     - 16,235 um2 cells, 56,461 um2 die
+
 2 Records
 =========
 
@@ -186,6 +196,8 @@ edges above the derated capacity (the router had free tracks on each).
 * r06_sram_clock_layouts.rst: the turned macros, the SRAM clock sub-tree, the
   confirm flops and the root trim of three swaps (r06a to r06g), the layout of
   release 1.1.
+* full4_signoff.rst: ``make signoff`` and the release run of release 1.1 from a
+  clean checkout, SIGNOFF FAIL on the slew of the scan enable tree.
 
-runs/signoff.csv holds the main figures of full3, written by the sign-off
+runs/signoff.csv holds the main figures of full4, written by the sign-off
 command with ``--record``.
