@@ -98,6 +98,13 @@ if {$ftu_mode in {shift capture}} {
     set_input_delay  {*}$outside -min    0 [get_ports {scan_in[*]}]
     set_output_delay {*}$outside -max 2000 [get_ports {scan_out[*]}]
     set_output_delay {*}$outside -min    0 [get_ports {scan_out[*]}]
+    if {$ftu_mode eq "shift"} {
+        # The tester changes scan_en between the last shift edge and the
+        # capture edge and back after it, with the scan inputs' budget, so
+        # its tree is timed at every SE and TE pin against the next edge.
+        set_input_delay  {*}$outside -max 2000 [get_ports scan_en]
+        set_input_delay  {*}$outside -min    0 [get_ports scan_en]
+    }
 } elseif {[llength $scan_loads]} {
     # In functional modes the chain ends join registers on other clocks and
     # nothing samples them; they keep a bound of one scan_clk period.

@@ -18,8 +18,11 @@ source $constraints_dir/ftu_clocks.sdc
 # scan_clk on every tree
 set_case_analysis 1 [get_ports scan_mode]
 
-# Scan flops shift, and the clock gates are open
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is no constant here: the tester changes it between shift and
+# capture, so the scan flops' SE pins and the clock gates' test enables are
+# timed from it, with its tester budget (ftu_ports.sdc), and its buffer tree
+# is repaired for slew like any other net. With scan_en free every flop's
+# functional input is timed on scan_clk as well, which is the capture.
 
 # Each mux leg that the mode leaves off is held at its clock pin. The
 # glitch-free muxes choose their leg through flops, which case analysis does
