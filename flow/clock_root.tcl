@@ -183,3 +183,6 @@ foreach inst $clock_cells {
         [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$inst getOrient]]
 }
 puts "Clock root: [llength $clock_cells] mux cells fixed"
+
+# The test pins' constants are lifted for the placer's buffering and repair
+source [file join [file dirname [info script]] test_nets.tcl]

@@ -96,6 +96,11 @@ export SKIP_REPORT_METRICS                = 1
 export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/clock_root.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
+# The test pins' trees are repaired with the fast mode's constants on
+# scan_en and scan_mode lifted, at placement and on global-route wires; the
+# clock root hook above lifts them for the placer too.
+export PRE_RESIZE_TCL        = $(FLOW_DIR)/test_nets.tcl
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -119,4 +124,6 @@ export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 
 # Signals route on M2 to M7, M1 serves pin access, and the reserved M7
 # stripes stay obstructions. Timing is repaired once more on the routed wires.
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/test_nets.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/test_nets_hold.tcl
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/route_post.tcl
