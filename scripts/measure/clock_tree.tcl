@@ -12,12 +12,9 @@ load_parasitics
 # The tree's own delays are measured, so the timing derates are taken off.
 unset_timing_derate
 
-# An ICG whose test enable is held at 1 passes no rising edge in the timer,
-# which would leave the gated branches without a rising arrival in shift
-# mode. The enable selects no clock, so it is left free here.
-if {$measure_mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-}
+# An ICG whose test enable is held at 1 passes no rising edge in the timer.
+# The shift mode's constraints leave scan_en free, so the gated branches
+# have their rising arrivals there.
 
 set table_file [measure_env CLOCK_TABLE]
 file delete -force $table_file
