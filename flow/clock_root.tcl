@@ -184,5 +184,31 @@ foreach inst $clock_cells {
 }
 puts "Clock root: [llength $clock_cells] mux cells fixed"
 
+# Keep-out for the placer over the root. The root nets are a few microns
+# long and their rise-to-fall sums are trimmed to tenths of a picosecond, so
+# the logic that global placement put between the fixed cells moved the
+# router's access to a leg flop's clock pin and the mux output's wire, and
+# the sum at the first mux by 0.02 ps (run record r07). A soft blockage over
+# the root cells and one site row above them keeps placed logic out; repair
+# and clock tree buffers may still be legalized into it.
+set keep_box {}
+foreach inst $clock_cells {
+    set box [$inst getBBox]
+    if {![llength $keep_box]} {
+        set keep_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } else {
+        lassign $keep_box x1 y1 x2 y2
+        set keep_box [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
+            [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
+    }
+}
+set row_height [expr {[row_y $block 1] - [row_y $block 0]}]
+lassign $keep_box x1 y1 x2 y2
+set keep_out [odb::dbBlockage_create $block [expr {$x1 - round(0.54 * $dbu)}] $y1 \
+    [expr {$x2 + round(0.54 * $dbu)}] [expr {$y2 + $row_height}]]
+$keep_out setSoft
+puts [format "Clock root: soft keep-out %.3f %.3f to %.3f %.3f" [expr {($x1 - round(0.54 * $dbu)) / double($dbu)}] \
+    [expr {$y1 / double($dbu)}] [expr {($x2 + round(0.54 * $dbu)) / double($dbu)}] [expr {($y2 + $row_height) / double($dbu)}]]
+
 # The test pins' constants are lifted for the placer's buffering and repair
 source [file join [file dirname [info script]] test_nets.tcl]
