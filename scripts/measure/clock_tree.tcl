@@ -134,6 +134,27 @@ foreach mux {pll_mux scan_mux} {
     lappend mux_outputs [list $mux [get_full_name [lindex $outputs 0]]]
 }
 
+# Each mux leg gate that passes a clock: how much later the timer's fall is
+# than that of the arcs that run while the leg is on (gate_arcs.tcl)
+source [file join [file dirname [info script]] gate_arcs.tcl]
+set gate_excess {}
+foreach mux {pll_mux scan_mux} {
+    foreach leg {0 1} {
+        set gate u_clocking.u_$mux.u_leg${leg}_gate
+        set output [get_pins -quiet $gate/GCLK]
+        if {$output eq ""} {
+            measure_abort "no clock gate output $gate/GCLK"
+        }
+        if {![has_clock $output]} {
+            continue
+        }
+        if {[catch {gate_fall_excess $gate} excess]} {
+            measure_abort $excess
+        }
+        lappend gate_excess [list $gate [format %.4f $excess]]
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Table
 # ----------------------------------------------------------------------------
@@ -147,6 +168,9 @@ foreach limit $sdc_max_transition {
 }
 foreach mux $mux_outputs {
     puts $channel [join [concat mux_output $mux] "\t"]
+}
+foreach gate $gate_excess {
+    puts $channel [join [concat gate_excess $gate] "\t"]
 }
 foreach row $rows {
     lassign $row clock_name kind pin

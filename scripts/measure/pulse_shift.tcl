@@ -9,7 +9,10 @@ set limit 0.3
 # Each cell stretches or shortens the high phase by its fall delay minus its
 # rise delay. The sum from the PLL pin to a mux output is the fall arrival
 # minus the rise arrival there, less the same at the clock's entry behind the
-# pin; the half period of the falling edge cancels.
+# pin; the half period of the falling edge cancels. Each leg gate on the way
+# counts with the fall arcs that run while its leg is on, not the timer's
+# latest (gate_arcs.tcl): the first mux's gate for both outputs, and the
+# second mux's for its own.
 set worst 0.0
 foreach corner $corners {
     foreach {mode clock} {fast pll_a slow pll_b} {
@@ -25,12 +28,32 @@ foreach corner $corners {
         if {[llength [dict get $table mux_outputs]] != 2} {
             measure_abort "$mode at $corner_name($corner): the table names [llength [dict get $table mux_outputs]] mux outputs, not 2"
         }
+        set excess [dict create]
+        foreach gate [dict get $table gate_excess] {
+            lassign $gate name value
+            if {[regexp {^u_clocking\.u_(pll|scan)_mux\.u_leg[01]_gate$} $name -> mux_name] \
+                    && [dict exists $arrival $name/GCLK]} {
+                if {![dict exists $excess ${mux_name}_mux]} {
+                    dict set excess ${mux_name}_mux 0.0
+                }
+                dict set excess ${mux_name}_mux [expr {[dict get $excess ${mux_name}_mux] + $value}]
+            }
+        }
+        foreach mux_name {pll_mux scan_mux} {
+            if {![dict exists $excess $mux_name]} {
+                measure_abort "$mode at $corner_name($corner): no gate of the $mux_name that $clock passes"
+            }
+        }
         foreach output [dict get $table mux_outputs] {
             lassign $output mux name
             if {![dict exists $arrival $name]} {
                 measure_abort "$mode at $corner_name($corner): $clock does not reach the $mux output $name"
             }
             lassign [dict get $arrival $name] rise fall
+            set fall [expr {$fall - [dict get $excess pll_mux]}]
+            if {$mux eq "scan_mux"} {
+                set fall [expr {$fall - [dict get $excess scan_mux]}]
+            }
             set shift [expr {($fall - $entry_fall) - ($rise - $entry_rise)}]
             puts [format "  %-3s %-6s to %-8s %-36s rise %7s fall %7s ps   shift %6.2f ps" \
                 $corner_name($corner) $clock $mux $name [ps [expr {$rise - $entry_rise}]] \

@@ -30,7 +30,9 @@ proc clock_dir {} {
 }
 
 # A table as a dict: mode, corner, limits {value clock_path objects},
-# mux_outputs {mux pin}, pins {clock kind name rise fall rise_slew fall_slew}.
+# mux_outputs {mux pin}, gate_excess {gate ps} for the mux leg gates that
+# pass a clock (gate_arcs.tcl), pins {clock kind name rise fall rise_slew
+# fall_slew}.
 # A missing file, a header for another mode or corner, or a line of unknown
 # form ends the run.
 proc read_clock_table {mode corner} {
@@ -38,7 +40,7 @@ proc read_clock_table {mode corner} {
     if {![file readable $file]} {
         measure_abort "cannot read $file"
     }
-    set table [dict create mode $mode corner $corner limits {} mux_outputs {} pins {}]
+    set table [dict create mode $mode corner $corner limits {} mux_outputs {} gate_excess {} pins {}]
     set channel [open $file]
     set number 0
     set header 0
@@ -57,6 +59,12 @@ proc read_clock_table {mode corner} {
                     measure_abort "$file:$number: unreadable mux output"
                 }
                 dict lappend table mux_outputs [lrange $fields 1 end]
+            }
+            gate_excess {
+                if {[llength $fields] != 3 || ![regexp {^-?[0-9]+(\.[0-9]+)?$} [lindex $fields 2]]} {
+                    measure_abort "$file:$number: unreadable gate excess"
+                }
+                dict lappend table gate_excess [lrange $fields 1 end]
             }
             pin {
                 if {[llength $fields] != 8} {
