@@ -8,6 +8,7 @@
 # which has the same footprint and pins, so no wire changes. TRIM_TABLE gets
 # the base shift at both mux outputs and each trial's change of it.
 source [file join [file dirname [info script]] .. scripts measure load.tcl]
+source [file join [file dirname [info script]] .. scripts measure gate_arcs.tcl]
 load_parasitics
 
 # The tree's own delays, as the pulse measurement reads them
@@ -22,6 +23,11 @@ set root_cells {pll_a_buffer pll_b_buffer
 set outputs    {u_clocking.u_pll_mux.u_out/Y u_clocking.u_scan_mux.u_out/Y}
 set entry_pin  ${clock}_buffer/A
 
+# The leg gates that the clock passes on its way to each output, whose fall
+# is taken with the arcs that run while the leg is on (gate_arcs.tcl)
+set pll_gate [dict get {pll_a u_clocking.u_pll_mux.u_leg0_gate pll_b u_clocking.u_pll_mux.u_leg1_gate} $clock]
+set output_gates [list [list $pll_gate] [list $pll_gate u_clocking.u_scan_mux.u_leg0_gate]]
+
 foreach name [concat $outputs [list $entry_pin]] {
     if {[get_pins -quiet $name] eq ""} {
         measure_abort "no pin $name"
@@ -30,10 +36,10 @@ foreach name [concat $outputs [list $entry_pin]] {
 
 # Fall minus rise at each mux output, less the same at the port buffer
 proc output_shifts {} {
-    upvar #0 outputs outputs entry_pin entry_pin
+    upvar #0 outputs outputs entry_pin entry_pin output_gates output_gates
     set entry [get_pins $entry_pin]
     set shifts {}
-    foreach name $outputs {
+    foreach name $outputs gates $output_gates {
         set pin [get_pins $name]
         set values {}
         foreach item [list $pin $entry] {
@@ -46,6 +52,12 @@ proc output_shifts {} {
             }
         }
         lassign $values rise fall entry_rise entry_fall
+        foreach gate $gates {
+            if {[catch {gate_fall_excess $gate} excess]} {
+                measure_abort $excess
+            }
+            set fall [expr {$fall - $excess}]
+        }
         lappend shifts [format %.4f [expr {($fall - $entry_fall) - ($rise - $entry_rise)}]]
     }
     return $shifts
