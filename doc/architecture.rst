@@ -407,13 +407,16 @@ The three modes are timed on one database, as the table below shows.
      - scan_clk
      - any
      - 1
-     - 1
-     - none
+     - free, timed
+     - scan ports, scan_en
 
 The unselected mux legs are blocked by case analysis on the legs' gated clock
 pins, each with its reason in a comment. No generated clocks are created on the
 mux outputs. Capture in test runs on scan_clk at 100 MHz and is not a sign-off
-mode. Its hold is checked by an own timing run (section 10.3).
+mode of its own: shift mode leaves ``scan_en`` free, so it times every
+register's scan input and functional input on scan_clk together, and with them
+the capture paths (section 9). An own timing run still reports hold with
+``scan_en`` low (section 10.3).
 
 5.4 Clock tree
 --------------
@@ -496,8 +499,22 @@ a mux output pulse. Each cell on the path shifts the high phase by its fall
 delay minus its rise delay (7.5 ps for an RVT ICGx1 at SS). The mux cells are
 therefore chosen and sized so that this difference, summed from each PLL pin to
 each mux output, is within 0.3 ps at SS and FF. Timing analysis reports the sum
-and the switching simulation measures the pulses. The pll_b high pulse is
+and the switching simulation measures the pulses. A leg's clock gate has
+conditional fall arcs, and the timer takes the latest, which runs only while
+the gate closes; the sum counts each gate with the arcs that run while its leg
+is on, as the simulation does. The timer's own pick reads the high phase
+0.055 ps long at a gate at SS and 0.015 ps at FF (run record r07). The pll_b high pulse is
 625 ps and has ample margin.
+
+The root cells, the two port buffers, both glitch-free muxes and their leg
+flops, are fixed beside the PLL pins before placement, and a soft keep-out over
+them and one row above holds placed logic out. The sums are trimmed to
+hundredths of a picosecond, and without the keep-out the logic that placement
+put between the root cells moved one leg flop's clock pin access and the mux
+output's wire by a fraction of a femtofarad, which alone moved the sum at the
+first mux by 0.02 ps (run record r07). Repair and clock tree buffers may still
+be legalized into the keep-out. The Vt flavours of the root cells are then
+trimmed on the routed wires.
 
 5.6 Crossings
 -------------
@@ -769,6 +786,23 @@ needed. The scan ports stand in the RTL, with ``scan_out`` driven low there, and
 are listed as inserted. The nine clock gates pass the clock while ``scan_en`` is
 high.
 
+``scan_en`` is a timed signal. The tester changes it on scan_clk between the
+last shift edge and the capture edge, and back after the capture, with the
+budget of the other scan inputs: 0 to 2 ns after the mean clock arrival at the
+registers. Shift mode therefore times it, with that input delay, at every
+scan flop's SE pin and every clock gate's test enable against the next
+scan_clk edge, setup and hold at SS and FF, and its buffer tree is held
+to the cells' slew and capacitance limits like any other net. A constant on it
+would hide the tree: the timer gives a net under a constant no slew, and
+release 1.1 went out with an INVx1 driving twelve SE pins at 354 ps, over the
+cells' 320 ps (run record r07). Fast and slow mode hold ``scan_en`` at 0, the
+functional value.
+
+``scan_mode`` is a static test pin, set before a test and held throughout. It
+stays a constant in every mode. The flow lifts its constant, and that of
+``scan_en``, for the repairs ahead of routing, so that both trees are repaired
+for slew, capacitance and fanout; its routed slew is given in run record r07.
+
 The test target is 48 chains of at most 600 flops, which hold 28,800 flops. A
 count of the stored bits unit by unit gives more registers than the 28,000 of
 section 7.1, as the table below shows.
@@ -880,8 +914,8 @@ The following checks stand outside the testbench:
 * Sign-off timing covers the three modes at SS and FF with the crossing bounds
   of section 5.6.
 * An own hold check at SS and FF on the routed layout times capture, with
-  scan_clk on all three trees and ``scan_en`` low. Until it has run, hold in
-  capture is open.
+  scan_clk on all three trees and ``scan_en`` low. Sign-off's shift mode, with
+  ``scan_en`` free, times the same paths with the scan paths beside them.
 
 10.4 Own measurements
 ---------------------

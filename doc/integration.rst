@@ -276,7 +276,7 @@ below.
    * - shift
      - any
      - 1
-     - 1
+     - free, timed
      - scan_clk on all three trees
      - Liberty at SS and FF, SDC
    * - scan capture
@@ -284,10 +284,12 @@ below.
      - 1
      - 0
      - scan_clk on all three trees
-     - none
+     - none (within shift)
 
-Scan capture is not a sign-off mode. Its hold is checked on the routed block
-by the project's own timing run, with the constraints of the capture mode.
+Scan capture is not a sign-off mode of its own. Shift mode leaves ``scan_en``
+free, so its views time the capture paths together with the shift paths, and
+the project's own timing run also reports hold with the constraints of the
+capture mode.
 
 In the fast and slow modes every path between two of the asynchronous clocks
 passes a synchronizer or a word that a synchronized pointer qualifies. Such a
@@ -430,8 +432,21 @@ cell drives every input.
      - 2.0 ns
      - 0 ns
      - 4 fF
+   * - ``scan_en``
+     - scan_clk
+     - in
+     - 2.0 ns
+     - 0 ns
+     -
 
-The scan budgets apply in shift and capture. In shift mode the functional
+The scan budgets apply in shift and capture. ``scan_en`` is a timed input in
+shift mode: the top drives it from a register or tester channel on scan_clk,
+changes it at most 2 ns and at least 0 ns after the mean scan_clk arrival at
+the block's registers, and times it against the shift mode's Liberty view,
+which carries its setup and hold arcs to scan_clk. Inside the block it reaches
+every scan flop's SE pin and every clock gate's test enable through a buffer
+tree held to the cells' 320 ps slew limit. In the fast and slow modes it is
+held at 0 and has no timing arc. In shift mode the functional
 ports have a bound of one scan_clk period and no hold check, and in the
 functional modes the scan ports have the same.
 

@@ -178,6 +178,34 @@ edges above the derated capacity (the router had free tracks on each).
      - router 0, deck 0
      - 16,235 um2 cells, 56,461 um2 die
 
+   * - r07a
+     - a3f69e0 (scan_en timed in shift, test-net hooks)
+     - detailed route, GDS, own measurements, electrical and slack
+     - +64.1 (flow)
+     - 0
+     - +7.3 (flow)
+     - 8
+     - router 0
+     - 68.6% utilization
+   * - r07b
+     - 30417a4 (clock root keep-out)
+     - detailed route, GDS, own measurements, switching, electrical and slack
+     - +8.4
+     - 0
+     - +6.2
+     - 6
+     - router 0
+     - 69.0% utilization
+   * - r07c
+     - 20ba86c (leg gates' enabled arcs in trim and measurement)
+     - detailed route, GDS, own measurements, switching, views
+     - +17.7 (flow)
+     - 0
+     - +7.4 (flow)
+     - 6
+     - router 0
+     - 69.0% utilization
+
 2 Records
 =========
 
@@ -198,6 +226,10 @@ edges above the derated capacity (the router had free tracks on each).
   release 1.1.
 * full4_signoff.rst: ``make signoff`` and the release run of release 1.1 from a
   clean checkout, SIGNOFF FAIL on the slew of the scan enable tree.
+* r07_scan_enable_layouts.rst: why no stage repaired the scan enable tree, the
+  scan enable timed in shift, the test nets repaired before routing, the clock
+  root's keep-out and the leg gates' arcs in the trim (r07a to r07c), the
+  layout of release 1.2.
 
 runs/signoff.csv holds the main figures of full4, written by the sign-off
 command with ``--record``.
