@@ -108,6 +108,9 @@ at 322.2 ps; together the three nets hold the 56 pins over the limit.
   already timed the shift mode, which now sees the tree.
 - ``scan_mode`` stays a constant in every mode. Its tree is repaired by the
   same lifting ahead of routing. No mode times it on routed wires.
+- No timing exception was added: the shift mode's paths from ``scan_en`` and
+  the capture paths it now times are plain scan_clk paths, and the crossings
+  from the PLL mux's leg flops keep the bounds they had.
 
 3 Layouts
 =========
