@@ -200,6 +200,7 @@ reason = "core side of the io and reg crossings out of reset, a level that holds
 
 [[crossing]]
 scheme   = "synchroniser"
+modes    = ["fast", "slow"]
 from     = ["u_clocking.u_pll_mux.u_leg0_sync", "u_clocking.u_pll_mux.u_leg0_confirm",
             "u_clocking.u_pll_mux.u_leg0_enable", "u_clocking.u_pll_mux.u_leg0_on",
             "u_clocking.u_pll_mux.u_leg1_sync", "u_clocking.u_pll_mux.u_leg1_confirm",
@@ -248,3 +249,46 @@ scheme   = "qualified"
 from     = ["u_regs.read_hold"]
 gated_by = ["u_regs.u_ack_sync"]
 reason   = "read data, loaded with the acknowledge toggle and held until the next request, taken when the synchronized toggle is seen"
+
+# Shift mode leaves scan_en free, so it holds the capture as well, in which
+# every register takes its functional input on scan_clk.
+
+[[crossing]]
+scheme = "reset"
+modes  = ["shift"]
+from   = ["rst_core_n", "rst_io_n", "rst_reg_n"]
+to     = ["u_clocking.u_core_rst_sync.*", "u_clocking.u_xio_core_rst_sync.*",
+          "u_clocking.u_xio_io_rst_sync.*", "u_clocking.u_xreg_core_rst_sync.*",
+          "u_clocking.u_xreg_reg_rst_sync.*"]
+reason = "as in the functional modes, each reset asserts through the clear and preset pins of its synchronizers and releases through their flops, whose first stage takes a constant 1; in scan mode their output is bypassed"
+
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["rst_core_n", "rst_io_n", "rst_reg_n", "desc_valid", "desc_data", "exp_ready",
+          "reg_req", "reg_we", "reg_addr", "reg_wdata"]
+reason = "in scan mode the tester drives the functional inputs, and the resets straight through the synchronizers' scan bypass, and holds each steady from before the capture edge of scan_clk until after it (Boatbill-FTU Interface Specification, section 13); each keeps a bound of one scan_clk period"
+
+# In the functional modes clk_sel is a constant of the constraints, and the
+# PLL mux's legs are checked as synchronizers above. In shift mode clk_sel is
+# free, so its request logic joins the asynchronous select with the other
+# leg's stages.
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["clk_sel", "u_clocking.u_pll_mux.u_leg0_sync", "u_clocking.u_pll_mux.u_leg0_confirm",
+          "u_clocking.u_pll_mux.u_leg0_enable", "u_clocking.u_pll_mux.u_leg0_on",
+          "u_clocking.u_pll_mux.u_leg1_sync", "u_clocking.u_pll_mux.u_leg1_confirm",
+          "u_clocking.u_pll_mux.u_leg1_enable", "u_clocking.u_pll_mux.u_leg1_on"]
+to     = ["u_clocking.u_pll_mux.u_leg0_sync", "u_clocking.u_pll_mux.u_leg0_confirm",
+          "u_clocking.u_pll_mux.u_leg1_sync", "u_clocking.u_pll_mux.u_leg1_confirm"]
+reason = "clk_sel is static through a test (Boatbill-FTU Interface Specification, section 13, clock switching and scan entry), so in shift mode the PLL mux's request logic does not switch; while it changes, in the functional modes, the legs are the synchronizers checked there, each request sampled by a sync and a confirm flop"
+
+[[crossing]]
+scheme   = "synchroniser"
+modes    = ["shift"]
+from     = ["u_clocking.u_scan_mux.u_leg0_sync", "u_clocking.u_scan_mux.u_leg0_confirm",
+            "u_clocking.u_scan_mux.u_leg0_enable", "u_clocking.u_scan_mux.u_leg0_on"]
+to       = ["u_clocking.u_scan_mux.u_leg1_sync", "u_clocking.u_scan_mux.u_leg1_confirm"]
+gated_by = ["scan_mode"]
+reason   = "PLL leg state of the core mux into the scan_clk leg's request samplers, so that the scan_clk leg opens only after every stage of the PLL leg is seen clear"
