@@ -73,18 +73,26 @@ ci-runs:
 # Synthesis, the layout through detailed routing with the placement and flow
 # gates, the early sign-off on the placed DEF, and the proofs of the
 # synthesized and the routed netlist against the RTL. A step that fails
-# leaves the later ones to fail on their missing inputs.
+# leaves the later ones to fail on their missing inputs. The early sign-off
+# and the routing both start from the placed layout and run side by side:
+# since shift mode times the capture, the early sign-off's timing audit of
+# that mode takes about 13 minutes.
 ci-implementation:
 	@$(call ci_step,synthesis,$(MAKE) --no-print-directory synth)
 	@$(call ci_step,engine,$(MAKE) --no-print-directory sim-engine)
 	@$(call ci_step,equivalence,$(MAKE) --no-print-directory equivalence)
 	@$(call ci_step,placement,$(MAKE) --no-print-directory place)
+	-@$(MAKE) --no-print-directory -j2 ci-early ci-routing
+
+ci-early:
 	@$(call ci_step,early,signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DEF)/3_place.def --out $(BUILD)/signoff/ci-early)
+
+ci-routing:
 	@$(call ci_step,routing,$(MAKE) --no-print-directory flow-gate)
 	@$(call ci_step,equivalence-final,$(MAKE) --no-print-directory equivalence \
 	    EQ_NETLIST=$(LAYOUT_FINAL)/ftu.v EQ_DIR=$(BUILD)/eqfinal)
 
-.PHONY: ci ci-function ci-implementation ci-runs
+.PHONY: ci ci-function ci-implementation ci-runs ci-early ci-routing
 
 # ----------------------------------------------------------------------------
 # Sign-off
