@@ -10,7 +10,8 @@ decisions that the plan had left open were made. Each review worked concrete
 cases through the requirements and the plan, and reported only faults that it
 could show. Rows R1 to R9 come from the first review and rows S1 to S6 from the
 second. Row L1 was found later, by reasoning about the glitch-free mux, and was
-confirmed by the testbench. No requirement was eased. The findings are listed in the table below
+confirmed by the testbench. Row L2 was found by the sign-off command's
+electrical check on release 1.1. No requirement was eased. The findings are listed in the table below
 with their fixes and the test or run that covers each.
 
 .. list-table::
@@ -155,7 +156,9 @@ with their fixes and the test or run that covers each.
        (Architecture, section 10.3). The routed repair also mends hold under
        the capture constraints.
      - Own capture hold check on the final DEF: +9.9 ps at FF (layout of
-       commit 14faf3a), after -9.3 ps before the capture repair.
+       commit 14faf3a), after -9.3 ps before the capture repair. Since release
+       1.2 the shift mode leaves ``scan_en`` free and so times capture in
+       sign-off too (row L2).
    * - S5
      - With a timeout near 2^15 units, a pause of a few units in traffic lets
        an idle bucket's age jump past 2^15 when traffic resumes. The bit-15
@@ -194,6 +197,18 @@ with their fixes and the test or run that covers each.
        interval of a switch in both directions, at 1.35 and 0.8 GHz and with
        pll_b at half of pll_a. The bounce case of the switching simulation on
        the final netlist at SS and FF.
+   * - L2
+     - ``scan_en`` is held by case analysis in every mode, so no mode times
+       the scan enable tree, and the timer gives its nets no slew. The placer
+       buffered it blind, and release 1.1 went out with an INVx1 driving
+       twelve SE pins at 354 ps against the cells' 320 ps.
+     - high
+     - Shift mode leaves ``scan_en`` free with the scan inputs' budget, so its
+       slew and its arrival at every SE and TE pin are timed, and the flow
+       lifts the constants on ``scan_en`` and ``scan_mode`` for the repairs
+       before routing (Architecture, section 9).
+     - Sign-off electrical and slack checks in all three modes, run full5;
+       the diagnosis of run record r07.
 
 2 Open items
 ============
