@@ -12,12 +12,12 @@ M7, leaves a third of the M7 tracks to the chip, and carries its supply on M8
 and M9. It is timed in three modes (fast, slow and shift) at the SS and FF
 corners on one routed database.
 
-These notes describe release 1.1 (commit 5038f28). The block is not signed
-off. The sign-off command's electrical check fails on the slew of 56 scan
-enable pins at SS, the worst at 354 ps against the cells' 320 ps limit. The
-scan enable is a constant in every mode of the constraints, so no timed path
-depends on those edges, but the slew stays a design-rule violation until it is
-repaired. The views below are those of this layout.
+These notes describe release 1.2 (commit f63a869), whose layout is that of run
+record r07 (r07c). Against release 1.1 it times ``scan_en`` in shift mode and
+repairs its tree (section 7), keeps placed logic out of the clock root, and
+trims the root with the clock gates' enabled arcs. Its sign-off verdicts are
+given in the README and run record full5. The views below are those of this
+layout.
 
 2 Views
 =======
@@ -108,6 +108,13 @@ That timer and the sign-off timer differ by up to 1.71 ps on the same flat
 block, on scan inputs through about 0.9 ns of hold buffers, and by up to 1.11
 ps on outputs. The larger sum, 2.27 ps for outputs, is rounded up to 2.5 ps,
 which is 0.34% of the pll_a period.
+
+In release 1.2 one port fails this check, in the shift views only: the
+abstract gives ``scan_en``'s hold slack as 74.97 ps at SS and 8.06 ps at FF,
+where the flat block gives 214.04 and 48.77 ps. The abstract is pessimistic
+there, so a top that times ``scan_en`` with it keeps hold at the cost of
+margin; a top that needs the margin times the block flat for that input. Its
+setup agrees. The row stays open in the pending list.
 
 The same target compares the LEF with the final DEF: the die size, each pin's
 layer and boxes, the supply pins on M8 and M9, obstructions that cover M1 to M7
@@ -304,8 +311,8 @@ other modes. ``clk_sel`` and the three resets are asynchronous inputs.
 
 The insertion delay of a clock is its latest rise arrival at a register or
 macro clock pin, counted from the block's pin without the chip's driver. The
-figures, measured on the hand-off layout in run full4 (release 1.1, commit
-5038f28), are given in the table below.
+figures, measured on the hand-off layout in run full5 (release 1.2, commit
+f63a869), are given in the table below.
 
 .. list-table::
    :header-rows: 1
@@ -319,46 +326,47 @@ figures, measured on the hand-off layout in run full4 (release 1.1, commit
    * - ``pll_a``
      - fast
      - 380 ps
-     - 363.7 ps
-     - 229.2 ps
-     - full4
+     - 365.0 ps
+     - 232.0 ps
+     - full5
    * - ``pll_b``
      - slow
      - 380 ps
-     - 356.5 ps
-     - 226.3 ps
-     - full4
+     - 363.6 ps
+     - 231.0 ps
+     - full5
    * - ``pll_a`` against ``pll_b``, sink by sink
      - fast and slow
      - 25 ps
-     - 7.1 ps
-     - 2.9 ps
-     - full4
+     - 1.4 ps
+     - 0.9 ps
+     - full5
    * - ``clk_io``
      - fast and slow
      - none
-     - 247.8 ps
-     - 163.4 ps
-     - full4
+     - 256.2 ps
+     - 171.0 ps
+     - full5
    * - ``clk_reg``
      - fast and slow
      - none
-     - 79.5 ps
-     - 47.2 ps
-     - full4
+     - 80.6 ps
+     - 48.0 ps
+     - full5
    * - ``scan_clk``, all three trees
      - shift
      - none
-     - 293.9 ps
-     - 193.5 ps
-     - full4
+     - 302.9 ps
+     - 198.9 ps
+     - full5
 
-The earliest arrivals of the same run are 346.4 ps (pll_a) and 339.3 ps
-(pll_b) at SS, so the core domain spreads over 17.2 ps at SS and 19.4 ps at FF,
-and scan_clk over the three trees over 24.5 ps at SS and 35.3 ps at FF. The
-SRAM clock pins lie inside the registers' window, about 5 ps ahead of the mean
-of their engine's registers at SS. Release 1.0 clocked them about 30 ps ahead,
-and its insertion delays were 355.3 ps (pll_a) and 347.8 ps (pll_b) at SS.
+The earliest arrivals of the same run are 340.9 ps (pll_a) and 339.5 ps
+(pll_b) at SS, so the core domain spreads over 24.2 ps at SS and 26.5 ps at FF,
+and scan_clk over the three trees over 24.2 ps at SS and 40.2 ps at FF. The
+SRAM clock pins lie inside the registers' window, 5.6 ps ahead of the mean of
+their engine's registers at SS on average (-1.3 to 12.1 ps, flow report).
+Release 1.1 had 363.7 ps (pll_a) and 356.5 ps (pll_b) at SS, and release 1.0
+355.3 and 347.8 ps.
 
 The skew limit is 60 ps in each domain, and in shift mode over the sinks of all
 three trees. Because pll_a and pll_b reach the same sinks through one tree, the
@@ -563,7 +571,7 @@ height. The LEF abstract also gives each supply pin every M8 strap of its net,
 which runs the full width, so the chip's grid can connect to either layer.
 
 The power and IR drop figures of the block are given in the table below. They
-come from run full4 (release 1.1, commit 5038f28), and they are estimates
+come from run full5 (release 1.2, commit f63a869), and they are estimates
 because the SRAM has a typical view only.
 
 .. list-table::
@@ -574,10 +582,10 @@ because the SRAM has a typical view only.
      - Result
    * - Power on the testbench's sustained workload
      - none
-     - 160.9 mW, of which 100.6 mW in the SRAMs
+     - 161.3 mW, of which 100.6 mW in the SRAMs
    * - Static IR drop per rail at the typical corner (0.7 V)
      - 2.5%
-     - 0.98%
+     - 0.99%
 
 The static IR drop counts 2.5 mW for each SRAM (40 mW in all), as the
 specification sets, while the power analysis of the workload gives the SRAMs

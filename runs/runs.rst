@@ -206,6 +206,16 @@ edges above the derated capacity (the router had free tracks on each).
      - router 0
      - 69.0% utilization
 
+   * - full5
+     - f63a869 (release 1.2)
+     - make signoff and release run (make signoff: sign-off PASS)
+     - +8.4
+     - 0
+     - +6.2
+     - 5 (global route)
+     - router 0, deck 0
+     - 16,309 um2 cells, 56,461 um2 die
+
 2 Records
 =========
 
@@ -231,5 +241,9 @@ edges above the derated capacity (the router had free tracks on each).
   root's keep-out and the leg gates' arcs in the trim (r07a to r07c), the
   layout of release 1.2.
 
-runs/signoff.csv holds the main figures of full4, written by the sign-off
+* full5_signoff.rst: ``make signoff`` and the release run of release 1.2 from a
+  clean checkout, with the first attempt that the shift mode's crossings
+  stopped.
+
+runs/signoff.csv holds the main figures of full5, written by the sign-off
 command with ``--record``.
