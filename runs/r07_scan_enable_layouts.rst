@@ -1,6 +1,6 @@
-=====================================================================
+=======================================================================
 Run r07: The scan enable timed, the test nets repaired, the root fenced
-=====================================================================
+=======================================================================
 
 1 Purpose and cause
 ===================
