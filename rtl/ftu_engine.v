@@ -322,6 +322,9 @@ module ftu_engine #(
     // ------------------------------------------------------------------------
 
     // CLEAR writes zeros whatever the bucket holds, so it skips the read.
+    // Each macro's enable also gates its clock (ftu_sram), so a macro is
+    // clocked only in the cycles that read or write it. Like the engine
+    // gate's, the enable comes from registers and settles early.
     wire                  read_needed   = read_valid && !(issue_scan && issue_kind == KIND_CLEAR);
     wire [MACRO_BITS-1:0] read_macro    = issue_bucket[BW-1:8];
     wire [MACRO_BITS-1:0] write_macro   = write_bucket[BW-1:8];
@@ -336,12 +339,13 @@ module ftu_engine #(
                                         || (write_valid && write_macro == index);
 
             ftu_sram u_sram (
-                .clk        (clk),
-                .enable     (enable),
-                .write      (write_valid),
-                .address    (sram_address),
-                .write_data (write_data),
-                .read_data  (macro_data[m])
+                .clk         (clk),
+                .enable      (enable),
+                .test_enable (scan_en),
+                .write       (write_valid),
+                .address     (sram_address),
+                .write_data  (write_data),
+                .read_data   (macro_data[m])
             );
         end
     endgenerate
