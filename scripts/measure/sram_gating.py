@@ -74,7 +74,8 @@ def build_and_run(build):
     log = os.path.join(build, "run.log")
     run([os.path.join(obj, "bench")] + PLUSARGS, log)
     text = read(log)
-    lines = [line for line in text.splitlines() if not line.startswith("- ")]
+    # The probe reports from its final blocks, after the bench's verdict.
+    lines = [line for line in text.splitlines() if not line.startswith(("- ", "PROBE "))]
     if not lines or lines[-1] != "BENCH PASS" or "BENCH FAIL" in text:
         fail(f"the workload run did not pass, see {log}")
     return text
