@@ -38,10 +38,10 @@ power check's arguments::
 The run printed the same seed (-626394488) and the same closing check as the
 netlist activity run of run full5 (9,400 descriptors, 3,475 records, 277
 samples, BENCH PASS). All figures in this section marked "r08 script" come
-from this script at commit a425735. Figures marked "run full5" are read from
+from this script at commit 25aec01. Figures marked "run full5" are read from
 that run's activity, power and report files. The script's first run, at
-commit f53aff3, stopped with exit code 1, because it took the probe's closing
-lines for the bench's last line. Commit a425735 reads the verdict ahead of
+commit 1bff207, stopped with exit code 1, because it took the probe's closing
+lines for the bench's last line. Commit 25aec01 reads the verdict ahead of
 them. Given a release folder that does not exist, the script stops with exit
 code 1 on the missing activity file.
 
