@@ -112,9 +112,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 5
 # The SRAM clocks arrive this much ahead of the mean of their engines'
 # registers at SS, in ps (architecture, clock tree, SRAM clock lead): the
-# SRAM sub-tree is built after the tree, and its root cells' Vt flavours are
-# set on the routed wires.
-export SRAM_CLOCK_LEAD        = 5
+# SRAM sub-tree, whose leaves are the SRAM clock gates, is built after the
+# tree, and its root cells' Vt flavours are set on the routed wires. The
+# flavours can only delay the SRAMs, so a sub-tree slower than the aim ends
+# as near to it as it can.
+export SRAM_CLOCK_LEAD        = 30
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 

@@ -91,13 +91,18 @@ estimate_parasitics -placement
 
 # The SRAMs have a clock sub-tree of their own. The macros' clock pins lie at
 # the core-edge end of the bank channels, 84 um from the channel mouths, and
-# each takes 25 fF. Each channel therefore gets a leaf buffer in the strip
-# between the macro row and the core edge, beside the two clock pins that
-# open into it, and a channel buffer at its mouth that drives the leaf over
-# the macros. Two hubs in the middle band drive four channel buffers each,
-# and a centre buffer drives both hubs. Every channel buffer has the same
-# wire to its leaf, and the hubs stand at their channels' mean, so the
-# sixteen pins arrive within a few picoseconds of each other.
+# each takes 25 fF. Each macro's clock comes from its own clock gate
+# (ftu_sram), which is the leaf of the sub-tree: the two gates of a channel
+# stand in the strip between the macro row and the core edge, beside the two
+# clock pins that open into it, and each drives its own pin. A channel
+# buffer at the channel's mouth drives both gates over the macros. Two hubs
+# in the middle band drive four channel buffers each, and a centre buffer
+# drives both hubs. Every channel buffer has the same wire to its gates, and
+# the hubs stand at their channels' mean, so the sixteen pins arrive within
+# a few picoseconds of each other. The gates take the place of the leaf
+# buffers that drove two pins each in release 1.2, so the sub-tree keeps its
+# depth: an SLVT ICGx8DC driving one pin is about 8 ps faster at SS than an
+# SLVT BUFx16f driving two.
 #
 # The sub-tree takes its clock from the core tree's root buffer: a trunk
 # buffer beside it, a repeater half way up the corridor and a centre buffer
@@ -116,7 +121,7 @@ set sram_lead     $::env(SRAM_CLOCK_LEAD)
 set centre_cell   BUFx16f_ASAP7_75t_SL
 set hub_cell      BUFx16f_ASAP7_75t_SL
 set channel_cell  BUFx16f_ASAP7_75t_SL
-set leaf_cell     BUFx16f_ASAP7_75t_SL
+set gate_cell     ICGx8DC_ASAP7_75t_SL
 set trunk_cell    BUFx16f_ASAP7_75t_SL
 set mouth_um      2.0
 
@@ -288,6 +293,7 @@ set tap_net [output_net $root_buffer]
 lassign [$root_buffer getLocation] root_x root_y
 set centre_x [expr {($hub_x(west) + $hub_x(east)) / 2}]
 
+set ::sram_gates {}
 set trunk_inst [sram_tree_buffer sram_clock_trunk $trunk_cell $root_x [expr {$root_y + $row_height}] $tap_net]
 set repeater [sram_tree_buffer sram_clock_repeater $trunk_cell $centre_x [row_at $block [expr {($root_y + $hub_y) / 2}]] \
     [output_net $trunk_inst]]
@@ -297,9 +303,29 @@ foreach side {west east} {
     foreach feed $members($side) {
         lassign $feed index row x feed_y leaf_y group
         set channel_inst [sram_tree_buffer sram_clock_channel_$index $channel_cell $x $feed_y [output_net $hub($side)]]
-        set leaf_inst [sram_tree_buffer sram_clock_leaf_$index $leaf_cell $x $leaf_y [output_net $channel_inst]]
+        # The channel's two gates side by side at the leaf, the west pin's
+        # gate to the west; detailed placement legalizes them below.
+        set gate_master [$db findMaster $gate_cell]
+        if {$gate_master eq "NULL"} {
+            error "cts_post: no master $gate_cell"
+        }
+        set gate_x [expr {$x - [$gate_master getWidth]}]
         foreach pin $group {
-            [[lindex $pin 3] findITerm clk] connect [output_net $leaf_inst]
+            set sram [lindex $pin 3]
+            set gate [$block findInst $::sram_clock_gate([$sram getName])]
+            if {$gate eq "NULL"} {
+                error "cts_post: no clock gate for [$sram getName]"
+            }
+            $gate setDoNotTouch 0
+            if {![$gate swapMaster $gate_master]} {
+                error "cts_post: [$gate getName] cannot take $gate_cell"
+            }
+            $gate setLocation $gate_x $leaf_y
+            $gate setPlacementStatus PLACED
+            [$gate findITerm CLK] connect [output_net $channel_inst]
+            $gate setDoNotTouch 1
+            lappend ::sram_gates $gate
+            incr gate_x [$gate_master getWidth]
         }
     }
 }
@@ -333,7 +359,8 @@ proc mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# The sub-tree is dont_touch, so that repair leaves it
+# The sub-tree is dont_touch, so that repair leaves it; so are the gates,
+# above
 foreach inst [$block getInsts] {
     if {[regexp {^sram_clock_} [$inst getName]]} {
         $inst setDoNotTouch 1
@@ -352,11 +379,14 @@ foreach pin $::sram_clock_pins lead $leads {
 }
 puts [format "CTS post: %-24s %8.1f ps" "tap [$tap_net getName]" [pin_arrival sram_clock_trunk/A]]
 foreach inst [$block getInsts] {
-    if {[regexp {^sram_clock_(trunk|repeater|centre|hub_west|channel_0|leaf_0)$} [$inst getName]]} {
+    if {[regexp {^sram_clock_(trunk|repeater|centre|hub_west|channel_0)$} [$inst getName]]} {
         puts [format "CTS post: %-24s %-24s %8.1f ps" [$inst getName] [[$inst getMaster] getName] \
             [pin_arrival [$inst getName]/Y]]
     }
 }
+set gate [lindex $::sram_gates 0]
+puts [format "CTS post: %-52s %-24s %8.1f ps" [sta_name [$gate getName]] [[$gate getMaster] getName] \
+    [pin_arrival [sta_name [$gate getName]]/GCLK]]
 # A sub-tree that misses the lead by more than 40 ps is broken, not trimmed
 if {abs([mean $leads] - $sram_lead) > 40} {
     error "cts_post: the sub-tree leaves the SRAM clocks [format %.1f [mean $leads]] ps ahead of the registers"
