@@ -244,6 +244,9 @@ edges above the derated capacity (the router had free tracks on each).
 * full5_signoff.rst: ``make signoff`` and the release run of release 1.2 from a
   clean checkout, with the first attempt that the shift mode's crossings
   stopped.
+* r08_scan_enable_hold.rst: the causes of the three figures for ``scan_en``'s
+  hold in the shift views, and the abstract check that counts the clock gates'
+  checks (r08b).
 
 runs/signoff.csv holds the main figures of full5, written by the sign-off
 command with ``--record``.
