@@ -94,10 +94,12 @@ estimate_parasitics -placement
 # each takes 25 fF. Each macro's clock comes from its own clock gate
 # (ftu_sram), which is the leaf of the sub-tree: the two gates of a channel
 # stand in the strip between the macro row and the core edge, beside the two
-# clock pins that open into it, and each drives its own pin. A channel
-# buffer at the channel's mouth drives both gates over the macros. Two hubs
-# in the middle band drive four channel buffers each, and a centre buffer
-# drives both hubs. Every channel buffer has the same wire to its gates, and
+# clock pins that open into it, and each drives its own pin. Each gate has
+# a channel buffer of its own at the channel's mouth, which drives it over
+# the macros: a gate's clock pin takes 7 fF, and one buffer that drove both
+# gates over the 88 um left 92 ps of slew at FF on their pins. Two hubs in
+# the middle band drive eight channel buffers each, and a centre buffer
+# drives both hubs. Every channel buffer has the same wire to its gate, and
 # the hubs stand at their channels' mean, so the sixteen pins arrive within
 # a few picoseconds of each other. The gates take the place of the leaf
 # buffers that drove two pins each in release 1.2, so the sub-tree keeps its
@@ -302,15 +304,19 @@ foreach side {west east} {
     set hub($side) [sram_tree_buffer sram_clock_hub_$side $hub_cell $hub_x($side) $hub_y [output_net $centre]]
     foreach feed $members($side) {
         lassign $feed index row x feed_y leaf_y group
-        set channel_inst [sram_tree_buffer sram_clock_channel_$index $channel_cell $x $feed_y [output_net $hub($side)]]
         # The channel's two gates side by side at the leaf, the west pin's
-        # gate to the west; detailed placement legalizes them below.
+        # gate to the west, and each with its own channel buffer at the
+        # mouth; detailed placement legalizes them below.
         set gate_master [$db findMaster $gate_cell]
         if {$gate_master eq "NULL"} {
             error "cts_post: no master $gate_cell"
         }
         set gate_x [expr {$x - [$gate_master getWidth]}]
+        set half 0
         foreach pin $group {
+            set channel_inst [sram_tree_buffer sram_clock_channel_${index}_$half $channel_cell \
+                [expr {$gate_x + [$gate_master getWidth] / 2}] $feed_y [output_net $hub($side)]]
+            incr half
             set sram [lindex $pin 3]
             set gate [$block findInst $::sram_clock_gate([$sram getName])]
             if {$gate eq "NULL"} {
@@ -335,7 +341,7 @@ foreach side {west east} {
 # about 20 ps later than the estimates do, which the routed balance reads.
 create_ndr -name sram_clock -width *2 -spacing *2
 foreach inst [$block getInsts] {
-    if {[regexp {^sram_clock_(trunk|repeater|centre|hub_\w+|channel_\d+)$} [$inst getName]]} {
+    if {[regexp {^sram_clock_(trunk|repeater|centre|hub_\w+|channel_\d+_\d)$} [$inst getName]]} {
         assign_ndr -ndr sram_clock -net [[[$inst findITerm Y] getNet] getName]
     }
 }
@@ -379,7 +385,7 @@ foreach pin $::sram_clock_pins lead $leads {
 }
 puts [format "CTS post: %-24s %8.1f ps" "tap [$tap_net getName]" [pin_arrival sram_clock_trunk/A]]
 foreach inst [$block getInsts] {
-    if {[regexp {^sram_clock_(trunk|repeater|centre|hub_west|channel_0)$} [$inst getName]]} {
+    if {[regexp {^sram_clock_(trunk|repeater|centre|hub_west|channel_0_0)$} [$inst getName]]} {
         puts [format "CTS post: %-24s %-24s %8.1f ps" [$inst getName] [[$inst getMaster] getName] \
             [pin_arrival [$inst getName]/Y]]
     }
