@@ -170,15 +170,18 @@ route: $(LAYOUT_DEF)/5_route.def $(LAYOUT_REPORTS)/5_route_summary.rpt $(LAYOUT_
 # Vt flavours of the clock root cells, picked on the routed layout so that
 # the high phase keeps its width through both muxes. The four trial runs
 # (pll_a in fast mode, pll_b in slow mode, each at SS and FF) read one SPEF
-# and time every set of up to three swaps (835 sets a run, about three
+# and time every set of up to four swaps (2,850 sets a run, about five
 # minutes on eight threads). The leg gates count with the fall arcs that run
 # while the leg is on (scripts/measure/gate_arcs.tcl). On the layout of
 # release 1.1 sets of two left 0.33 ps and sets of three 0.30 ps; on that of
 # release 1.2 the best set has three swaps and leaves 0.28 ps, and a trial
-# of every set of four found none better (run record r07).
+# of every set of four found none better (run record r07). On the first
+# layouts of release 1.3 the tree builder's root buffer stands beside the
+# scan mux, whose output wire is then far shorter; the best set of three
+# left 0.33 ps and the best of four 0.28 ps (run record r08).
 LAYOUT_TRIM    := $(LAYOUT_WORK)/trim
 LAYOUT_TRIMS   := fast_slow fast_fast slow_slow slow_fast
-LAYOUT_TRIM_DEPTH := 3
+LAYOUT_TRIM_DEPTH := 4
 STAMP_layout_trim := flow/root_trim.tcl flow/root_pick.tcl scripts/measure/load.tcl scripts/measure/parasitics.tcl \
                      scripts/measure/gate_arcs.tcl \
                      $(LAYOUT_WORK)/trim_args.txt
