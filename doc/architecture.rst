@@ -455,31 +455,51 @@ mux. The two PLL pins are neighbours with matched routes, and both legs use the
 same cells.
 
 The SRAM clock pins have a sub-tree of their own, from the core tree's root
-buffer. Each macro's clock pin lies at the core-edge end of its bank channel,
-84 um from the channel mouth, and takes 25 fF, so each channel has a leaf
-buffer in the strip between the macro row and the core edge, beside the two
-clock pins that open into it. A channel buffer at the mouth drives the leaf
-over the macros, two hubs in the middle band drive four channel buffers each,
-and a trunk from the root, with a repeater half way up the corridor, drives a
-centre buffer and the hubs. The sub-tree's nets route at twice the width and
-spacing, and every channel has the same wire to its leaf, so the sixteen pins
-arrive within a few picoseconds of each other.
+buffer. Each macro's clock comes from its own integrated clock gate (SRAM
+clock gates, below). Each macro's clock pin lies at the core-edge end of its
+bank channel, 84 um from the channel mouth, and takes 25 fF, so the two gates
+of each channel stand in the strip between the macro row and the core edge,
+beside the two clock pins that open into it, and each drives its own pin. A
+channel buffer at the mouth drives both gates over the macros, two hubs in
+the middle band drive four channel buffers each, and a trunk from the root,
+with a repeater half way up the corridor, drives a centre buffer and the
+hubs. The sub-tree's nets route at twice the width and spacing, and every
+channel has the same wire to its gates, so the sixteen pins arrive within a
+few picoseconds of each other.
 
-SRAM clock lead: the SRAM clocks are meant to arrive 5 ps ahead of the mean
-arrival at their engine's registers at SS, inside the registers' own window.
-The sub-tree then adds nothing to the core skew beyond the registers' spread
-(about 20 ps at SS), which leaves the 60 ps bound its margin, and the read
-data, launched by the SRAM clock, keeps the time of the registers' clock.
-SRAM input hold is 50 ps in the macro's Liberty and 55 ps with its 10%
-derate, so an input path from an engine register needs about 50 ps of
-clock-to-output, wire and delay cells with the 8 ps hold uncertainty; repair
-adds the cells. Release 1.0 clocked the SRAMs 30 ps ahead, which saved hold
-cells but left only 30 ps of the bound to the registers, and the hookup then
-chose tree nets on placement estimates whose error on routed wires reached
-30 ps. The sub-tree is as fast as its wires allow: it reaches the SRAMs about
-when the engines' gated trees reach their registers, so the lead is set on the
-routed wires by the Vt flavours of the trunk, repeater, centre buffer and hubs,
-which can delay the SRAMs and not advance them. The clock slew at every pin of
+SRAM clock gates: release 1.3 gates each macro's clock, because the macro's
+Liberty charges 1.345 pJ on each clock edge whatever ``ce_in`` holds, so the
+sixteen ungated macros took 58 mW of clock power in every cycle (section 8).
+The gate is an ICG whose enable is the macro's chip enable in engine stage E5,
+which comes from registers and settles early in the cycle, and whose test
+enable is ``scan_en``, as on the engine and scanner gates. One gate serves
+one macro: a gate for a bank pair would clock both macros whenever either is
+accessed, which doubles the gated clock power (run record r08, section 1).
+The gates are the sub-tree's leaves. They take the place of release 1.2's
+leaf buffers, each of which drove two pins, so the sub-tree keeps its depth,
+and an SLVT ICGx8DC driving one pin is about 8 ps faster at SS than the SLVT
+BUFx16f leaf that drove two. The gate enables' setup and hold are timed at the
+gates in every mode at SS and FF.
+
+SRAM clock lead: the SRAM clocks are planned to arrive 30 ps ahead of the mean
+arrival at their engine's registers at SS. The lead helps the read paths,
+which the SRAM clock launches and the registers capture, and it helps SRAM
+input hold, which is 50 ps in the macro's Liberty and 55 ps with its 10%
+derate; an input path from an engine register otherwise needs about 50 ps of
+clock-to-output, wire and delay cells with the 8 ps hold uncertainty, which
+repair adds. The lead costs the skew bound: release 1.0 clocked the SRAMs 30 ps
+ahead and left only 30 ps of the bound to the registers. The sub-tree is as
+fast as its wires allow: it reaches the SRAMs about when the engines' gated
+trees reach their registers. The lead is therefore set on the routed wires by
+the Vt flavours of the trunk, repeater, centre buffer and hubs, which can
+delay the SRAMs and not advance them, and it ends as near the plan as the
+tree allows. Releases 1.1 and 1.2 aimed at 5 ps and reached 4 to 5 ps.
+Release 1.3 aims at the planned 30 ps. The estimates after the tree give 28 ps,
+and the routed wires 4.0 ps on the mean (-8.6 to +9.1 ps over the sixteen
+macros, layout r08c), with every flavour still SLVT (run record r08, section
+2). Each gate drives its own pin, and each has a channel buffer of its own,
+since a gate's clock pin takes 7 fF and one buffer for a channel's two gates
+left 92 ps of slew at FF on their pins. The clock slew at every pin of
 the clock trees is at most 90 ps at SS and FF, an eighth of the core period, as
 the constraints state, and the tree is built to a 37.5 ps aim at the
 registers.
@@ -748,6 +768,18 @@ The supply rails follow the rows on M1 and M2. Vertical M5 straps cross the rows
 and each macro, where they meet the macro's M4 supply pins. M8 and M9 carry the
 mesh and the block's supply pins. Via stacks from M5 to M8 stand only between
 the reserved M7 stripes.
+
+Power on the sign-off workload was 161.3 mW in release 1.2 (run full5), 100.6
+mW of it in the sixteen SRAMs. Of that, 57.8 mW was the macros' clock pins: the
+macro's Liberty charges 1.345 pJ on each clock edge with no condition on the
+chip enable, and every macro's clock ran in every cycle. On the workload a
+macro is accessed in about one cycle in seven (duty 0.129 to 0.150, counted in
+run record r08, section 1), so release 1.3 gates each macro's clock with its
+chip enable (section 5.4). The estimate before layout was 7.9 mW for the gated
+clock pins and about 111 mW for the block; the power check gave 108.9 mW on
+the first gated layout (r08a) and 109.1 mW on the release layout (r08c). The
+2.5 mW for each SRAM
+below is the limits' budget for static IR drop, which no design change moves.
 
 Static IR drop is at most 2.5% on each rail at the typical corner, 17.5 mV of
 0.7 V, counting 2.5 mW for each SRAM (40 mW in all). The limit is shared

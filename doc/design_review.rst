@@ -11,7 +11,9 @@ cases through the requirements and the plan, and reported only faults that it
 could show. Rows R1 to R9 come from the first review and rows S1 to S6 from the
 second. Row L1 was found later, by reasoning about the glitch-free mux, and was
 confirmed by the testbench. Row L2 was found by the sign-off command's
-electrical check on release 1.1. No requirement was eased. The findings are listed in the table below
+electrical check on release 1.1. Row L3 was found by reading the power report
+of release 1.2 against the macro's timing view, and row L4 by tracing the
+paths behind the hand-off check's one failing port in release 1.2. No requirement was eased. The findings are listed in the table below
 with their fixes and the test or run that covers each.
 
 .. list-table::
@@ -209,6 +211,33 @@ with their fixes and the test or run that covers each.
        before routing (Architecture, section 9).
      - Sign-off electrical and slack checks in all three modes, run full5;
        the diagnosis of run record r07.
+   * - L3
+     - Every SRAM macro's clock runs in every core cycle, and the macro's
+       timing view charges 1.345 pJ on each clock edge whatever the chip
+       enable holds, so the sixteen macros took 57.8 mW of the block's
+       161.3 mW in release 1.2, although each is accessed in about one cycle
+       in seven.
+     - medium
+     - Each macro's clock passes an integrated clock gate enabled by the
+       macro's chip enable, with ``scan_en`` as its test enable; the gates are
+       the leaves of the SRAM clock sub-tree (Architecture, sections 5.4 and
+       8).
+     - Run record r08 (estimate and layouts); the power, slack and
+       electrical checks of the release 1.3 sign-off runs; the testbench,
+       unchanged.
+   * - L4
+     - The hand-off check's flat side counted only registers' data and
+       asynchronous pins as timed ends, so it left out the clock gates'
+       enable and test enable checks, and read ``scan_en``'s hold in shift at
+       the scan flops (214.04 ps at SS) where the clock gates give 74.05 ps.
+       The shift abstract was right, and the check failed it.
+     - medium
+     - A pin that its cell checks with a setup, hold, recovery or removal arc
+       is a timed end on both sides of the check (integration notes, section
+       2.3).
+     - Run record r08b; the hand-off check of the release 1.3 views, and the
+       check failed by hand on an abstract with ``scan_en``'s hold arc moved
+       to the scan flops' value.
 
 2 Open items
 ============

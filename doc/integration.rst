@@ -109,12 +109,26 @@ block, on scan inputs through about 0.9 ns of hold buffers, and by up to 1.11
 ps on outputs. The larger sum, 2.27 ps for outputs, is rounded up to 2.5 ps,
 which is 0.34% of the pll_a period.
 
-In release 1.2 one port fails this check, in the shift views only: the
-abstract gives ``scan_en``'s hold slack as 74.97 ps at SS and 8.06 ps at FF,
-where the flat block gives 214.04 and 48.77 ps. The abstract is pessimistic
-there, so a top that times ``scan_en`` with it keeps hold at the cost of
-margin; a top that needs the margin times the block flat for that input. Its
-setup agrees. The row stays open in the pending list.
+A timed end is a register's data or asynchronous pin, or any pin that its
+cell checks with a setup, hold, recovery or removal arc, such as a clock
+gate's enable and test enable. Up to release 1.2 the flat side counted only
+the first kind, so it read ``scan_en``'s hold in shift mode at the scan flops
+(214.04 ps at SS, 48.77 ps at FF) and missed the clock gates' test enables,
+whose clock arrives about 137 ps earlier; there the flat block gives 74.05 and
+7.57 ps, within 0.92 and 0.49 ps of the shift abstracts (run record r08b,
+release 1.2 layout). The abstract was right, and the check had failed it. All
+six checks pass on release 1.3.
+
+A top should time ``scan_en``'s hold from the shift abstracts' arcs, which are
+the clock gates' test-enable checks counted from the block's ``scan_clk`` pin.
+On the release 1.3 views these give 203.0 ps at SS and 37.9 ps at FF (the
+flat block 201.8 and 37.4 ps, layout r08c); the top adds its own
+driver, input delay and clock arrival. The sign-off timer's figure for the flat
+block (about 400 ps at SS in release 1.2) holds the block's own tester budget,
+whose input delay counts from an engine register's clock pin through a BUFx2
+driver, and does not apply to a top that drives ``scan_en`` from its own
+logic. At FF the margin is small, so ``scan_en`` must not reach the block's
+pin ahead of the ``scan_clk`` edge that it follows.
 
 The same target compares the LEF with the final DEF: the die size, each pin's
 layer and boxes, the supply pins on M8 and M9, obstructions that cover M1 to M7

@@ -417,6 +417,15 @@ flags. The engine behaves as follows:
 A full coalescing queue stops the ingress FIFO reads and, once the FIFO is full,
 ``desc_ready``. No update is dropped.
 
+Each engine holds four of the sixteen bucket SRAMs. A macro's clock runs only in
+the core cycles in which the engine reads or writes that macro: an integrated
+clock gate, enabled by the macro's chip enable, feeds its clock pin, and
+``scan_en`` opens every gate in scan shift. The macro does the same in each
+cycle as an ungated one with the same chip enable, so no behaviour above
+changes. The gates recover the macros' clock power, which their timing views
+charge on every clock edge whatever the chip enable (Boatbill-FTU
+Architecture, section 8).
+
 8 Aging and sweeps
 ==================
 

@@ -166,3 +166,86 @@ not examined. The estimate assumes that the power check charges the macro's
 clock pin on the gated edges only, as it charged every edge in run full5. The
 write-back of unchanged buckets by the aging scan (4,096 cycles, about 1.0 mW
 after gating) was not examined further.
+
+2. Layouts
+==========
+
+Each layout ran the whole flow from the gated RTL (commit 459bc28) on eight
+threads. The lead is the mean time by which the SRAM clocks arrive ahead of
+their engine's registers at SS: "estimate" after the tree on placement
+estimates, "routed" by the routed balance (flow report). Sign-off figures come
+from ``signoff run signoff/ftu.toml --only electrical,slack,power`` on the
+routed layout, own figures from ``make measure``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - SRAM sub-tree
+     - Lead, estimate / routed
+     - Sign-off, fast SS setup / FF hold / power
+     - Own measurement
+     - Outcome
+   * - r08a
+     - the gates in place of the leaf buffers, one SLVT BUFx16f channel
+       buffer driving both gates of a channel; root trim of three swaps
+       (flow scripts of commit 8619a83)
+     - +28.9 / +6.3 ps (-6.3 to +11.4)
+     - +14.4 ps / +6.8 ps / 108.9 mW; electrical passes in all modes
+     - clock slew 92.0 ps at FF on two gates' clock pins, over 90 ps;
+       rise-to-fall sum 0.33 ps, over 0.3 ps
+     - rejected
+   * - r08b
+     - r08a with every sub-tree buffer an SLVT BUFx24, which has the same
+       input capacitance as BUFx16f
+     - +11.2 / not routed
+     - not run
+     - not run
+     - stopped after the tree: each BUFx24 stage was 2.5 to 4 ps slower than
+       BUFx16f's on the same wires
+   * - r08c
+     - r08a with one BUFx16f channel buffer for each gate; root trim of up
+       to four swaps (flow scripts of commit 4c9eaee)
+     - +28.2 / +4.0 ps (-8.6 to +9.1)
+     - +22.7 ps / +5.5 ps / 109.1 mW; electrical passes in all modes
+     - every measurement passes: clock slew 69.9 ps, rise-to-fall sum
+       0.27 ps, insertion 357.8 ps, skew 38.5 ps
+     - release 1.3 layout
+
+2.1 Clock slew at the gates
+---------------------------
+
+A gate's clock pin takes 7.07 fF (ICGx8DC, SLVT), where the leaf buffer's
+input took 2.83 fF. In r08a one channel buffer drove both gates of a channel
+over the 88 um of wire across the macros, and two gates' clock pins of bank 1
+took 92.0 ps of slew at FF and 88.0 ps at SS, against the 90 ps that the
+architecture sets for every clock pin. The sign-off electrical check passed,
+since it holds the cells' own limits. With a channel buffer for each gate
+(r08c), the worst clock slew of the block is 69.9 ps. The hubs then drive eight
+channel buffers each, and the estimated lead fell by 0.7 ps.
+
+2.2 Lead
+--------
+
+The sub-tree's cells were already the fastest that the kit offers (SLVT
+BUFx16f): BUFx24 is slower at every stage (r08b). The gate at the leaf is
+about 8 ps faster than the leaf buffer it replaced, since it drives one pin
+and not two. On placement estimates the lead is 28 to 29 ps, but the routed
+wires put the SRAM clocks about 24 ps later, as they did in release 1.2 (run
+record r06, section 3). The routed balance can delay the SRAM clocks and not
+advance them, so no flavour changed, and the lead stays 4.0 ps on the mean,
+1 ps under release 1.2's 5 ps. The read paths nonetheless gained: setup at SS in
+the fast mode is +22.7 ps on r08c, against +8.4 ps in release 1.2, on the
+read path from a macro to its engine's overflow register.
+
+2.3 Rise-to-fall sum
+--------------------
+
+The tree builder put its root buffer beside the scan mux in both layouts,
+where release 1.2 had it 6 um away with a wire up to M7. The scan mux's output
+then drives a far shorter wire, and the sum at that output rose by 0.13 to
+0.54 ps against release 1.2's layout before any swap. The root trim's best set
+of three swaps left 0.33 ps. A trial of every set of four on r08c's routed
+DEF found 0.28 ps (port buffers to LVT BUFx3, the scan mux's first leg gate
+and its NOR to RVT), and the flow's trim now tries sets of four (about five
+minutes on eight threads). The own measurement on r08c reads 0.27 ps.
