@@ -235,7 +235,7 @@ with their fixes and the test or run that covers each.
      - A pin that its cell checks with a setup, hold, recovery or removal arc
        is a timed end on both sides of the check (integration notes, section
        2.3).
-     - Run record r08b; the hand-off check of the release 1.3 views, and the
+     - Run record r08h; the hand-off check of the release 1.3 views, and the
        check failed by hand on an abstract with ``scan_en``'s hold arc moved
        to the scan flops' value.
 

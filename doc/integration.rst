@@ -12,12 +12,13 @@ M7, leaves a third of the M7 tracks to the chip, and carries its supply on M8
 and M9. It is timed in three modes (fast, slow and shift) at the SS and FF
 corners on one routed database.
 
-These notes describe release 1.2 (commit f63a869), whose layout is that of run
-record r07 (r07c). Against release 1.1 it times ``scan_en`` in shift mode and
-repairs its tree (section 7), keeps placed logic out of the clock root, and
-trims the root with the clock gates' enabled arcs. Its sign-off verdicts are
-given in the README and run record full5. The views below are those of this
-layout.
+These notes describe release 1.3 (commit 1753a1c), whose layout is that of run
+record r08 (r08c). Against release 1.2 it gates each SRAM macro's clock with an
+integrated clock gate enabled by the macro's chip enable, which takes the
+block's power on the sign-off workload from 161.3 mW to 109.1 mW (section 10),
+and its hand-off check counts the clock gates' checks, so that all six abstract
+checks pass (section 2.3). Its sign-off verdicts are given in the README and
+run record full6. The views below are those of this layout.
 
 2 Views
 =======
@@ -115,7 +116,7 @@ gate's enable and test enable. Up to release 1.2 the flat side counted only
 the first kind, so it read ``scan_en``'s hold in shift mode at the scan flops
 (214.04 ps at SS, 48.77 ps at FF) and missed the clock gates' test enables,
 whose clock arrives about 137 ps earlier; there the flat block gives 74.05 and
-7.57 ps, within 0.92 and 0.49 ps of the shift abstracts (run record r08b,
+7.57 ps, within 0.92 and 0.49 ps of the shift abstracts (run record r08h,
 release 1.2 layout). The abstract was right, and the check had failed it. All
 six checks pass on release 1.3.
 
@@ -325,8 +326,8 @@ other modes. ``clk_sel`` and the three resets are asynchronous inputs.
 
 The insertion delay of a clock is its latest rise arrival at a register or
 macro clock pin, counted from the block's pin without the chip's driver. The
-figures, measured on the hand-off layout in run full5 (release 1.2, commit
-f63a869), are given in the table below.
+figures, measured on the hand-off layout in run full6 (release 1.3, commit
+1753a1c), are given in the table below.
 
 .. list-table::
    :header-rows: 1
@@ -340,47 +341,47 @@ f63a869), are given in the table below.
    * - ``pll_a``
      - fast
      - 380 ps
-     - 365.0 ps
-     - 232.0 ps
-     - full5
+     - 357.8 ps
+     - 231.9 ps
+     - full6
    * - ``pll_b``
      - slow
      - 380 ps
-     - 363.6 ps
-     - 231.0 ps
-     - full5
+     - 356.3 ps
+     - 230.9 ps
+     - full6
    * - ``pll_a`` against ``pll_b``, sink by sink
      - fast and slow
      - 25 ps
-     - 1.4 ps
-     - 0.9 ps
-     - full5
+     - 1.5 ps
+     - 1.0 ps
+     - full6
    * - ``clk_io``
      - fast and slow
      - none
-     - 256.2 ps
-     - 171.0 ps
-     - full5
+     - 257.0 ps
+     - 175.4 ps
+     - full6
    * - ``clk_reg``
      - fast and slow
      - none
-     - 80.6 ps
-     - 48.0 ps
-     - full5
+     - 81.2 ps
+     - 47.8 ps
+     - full6
    * - ``scan_clk``, all three trees
      - shift
      - none
-     - 302.9 ps
-     - 198.9 ps
-     - full5
+     - 297.1 ps
+     - 197.9 ps
+     - full6
 
-The earliest arrivals of the same run are 340.9 ps (pll_a) and 339.5 ps
-(pll_b) at SS, so the core domain spreads over 24.2 ps at SS and 26.5 ps at FF,
-and scan_clk over the three trees over 24.2 ps at SS and 40.2 ps at FF. The
-SRAM clock pins lie inside the registers' window, 5.6 ps ahead of the mean of
-their engine's registers at SS on average (-1.3 to 12.1 ps, flow report).
-Release 1.1 had 363.7 ps (pll_a) and 356.5 ps (pll_b) at SS, and release 1.0
-355.3 and 347.8 ps.
+The earliest arrivals of the same run are 341.3 ps (pll_a) and 339.7 ps
+(pll_b) at SS, so the core domain spreads over 16.6 ps at SS and 28.5 ps at FF,
+and scan_clk over the three trees over 25.3 ps at SS and 38.5 ps at FF. The
+SRAM clock pins, behind their clock gates, lie inside the registers' window,
+4.0 ps ahead of the mean of their engine's registers at SS on average (-8.6 to
++9.1 ps, flow report). Release 1.2 had 365.0 ps (pll_a) and 363.6 ps (pll_b)
+at SS, release 1.1 363.7 and 356.5 ps, and release 1.0 355.3 and 347.8 ps.
 
 The skew limit is 60 ps in each domain, and in shift mode over the sinks of all
 three trees. Because pll_a and pll_b reach the same sinks through one tree, the
@@ -585,7 +586,7 @@ height. The LEF abstract also gives each supply pin every M8 strap of its net,
 which runs the full width, so the chip's grid can connect to either layer.
 
 The power and IR drop figures of the block are given in the table below. They
-come from run full5 (release 1.2, commit f63a869), and they are estimates
+come from run full6 (release 1.3, commit 1753a1c), and they are estimates
 because the SRAM has a typical view only.
 
 .. list-table::
@@ -596,14 +597,17 @@ because the SRAM has a typical view only.
      - Result
    * - Power on the testbench's sustained workload
      - none
-     - 161.3 mW, of which 100.6 mW in the SRAMs
+     - 109.1 mW, of which 50.3 mW in the SRAMs (release 1.2: 161.3 mW and
+       100.6 mW)
    * - Static IR drop per rail at the typical corner (0.7 V)
      - 2.5%
-     - 0.99%
+     - 0.69% on VDD and 0.65% on VSS (release 1.2: 0.99%)
 
 The static IR drop counts 2.5 mW for each SRAM (40 mW in all), as the
-specification sets, while the power analysis of the workload gives the SRAMs
-100.6 mW from their typical view. The limit is counted from the block's own
+specification sets, and the power figure holds the same 40 mW. The rest of the
+SRAMs' share, 10.3 mW in release 1.3 against 60.6 mW in release 1.2, comes
+from their typical view and is almost all clock pin energy, which the clock
+gates now spend only in the macros' access cycles. The limit is counted from the block's own
 supply pins. The drop in the chip's grid above those pins adds to it, so the
 chip's budget for the grid that feeds the block must leave room for the
 block's share.

@@ -1,5 +1,5 @@
 ================================================
-Run record r08b: scan_en hold in the shift views
+Run record r08h: scan_en hold in the shift views
 ================================================
 
 1 Purpose
@@ -21,7 +21,7 @@ timer reports, mends the check, and says which figure a top uses.
 2 What ran
 ==========
 
-All runs are run r08b, by hand, on the release 1.2 database, DEF and SPEF of
+All runs are run r08h, by hand, on the release 1.2 database, DEF and SPEF of
 run full6 (read only), with the sequential libraries of run full6 whose clock
 gate arcs lose their when condition, and the scripts of this branch. Reports
 were made with ``report_checks -path_delay min -from [get_ports scan_en]
@@ -222,7 +222,7 @@ dead end left in shift mode is ``_088816_/B``; in the fast and slow modes the
 six dead ends stay, and the wrapper's are as before (24 in shift, the unread
 inputs, and none in the other modes).
 
-The check of run r08b, with the shift views written again into this build
+The check of run r08h, with the shift views written again into this build
 folder and the other four of run full6:
 
 .. code-block:: text

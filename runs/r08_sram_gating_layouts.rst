@@ -249,3 +249,54 @@ of three swaps left 0.33 ps. A trial of every set of four on r08c's routed
 DEF found 0.28 ps (port buffers to LVT BUFx3, the scan mux's first leg gate
 and its NOR to RVT), and the flow's trim now tries sets of four (about five
 minutes on eight threads). The own measurement on r08c reads 0.27 ps.
+
+2.4 Gate enables
+----------------
+
+``scripts/diagnose/gate_slack.tcl`` gives the worst setup and hold slack at
+the sixteen gates' enable (ENA) and test enable (SE) pins on r08c, at one
+corner a run on the extracted routed wires (commit of this section). The
+fast and slow modes hold ``scan_en`` at 0, so SE has no check there. On a
+release 1.2 layout, which has no gates, the script stops with exit code 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ENA setup, SS
+     - ENA hold, FF
+     - SE setup, SS
+     - SE hold, FF (SS)
+   * - fast
+     - +187.7 ps
+     - +61.6 ps
+     - held
+     - held
+   * - slow
+     - +687.0 ps
+     - +61.6 ps
+     - held
+     - held
+   * - shift
+     - +9,322.0 ps
+     - +61.6 ps
+     - +6,740.8 ps
+     - +212.3 ps (+484.1 ps)
+
+The enable comes from the engine's stage registers through the bank decode,
+and the gate's clock pin takes its clock about 40 ps ahead of those
+registers' (the gate's own delay of about 37 ps at SS plus the 4 ps lead), so
+its hold has margin; its setup at SS in the fast mode, +187.7 ps, is the
+tightest and lies far off the block's worst path.
+
+2.5 Scan enable tree
+--------------------
+
+``scripts/diagnose/held_nets.tcl`` (fast mode, SS) and ``held_slew.tcl``
+(constants lifted) on r08c give 1,619 nets held in the fast mode. Of them,
+1,580 form the ``scan_en`` tree, traced from the port through buffers and
+inverters, and 5 the ``scan_mode`` tree. The worst pin slew at SS on the
+extracted routed wires is 262.1 ps on the ``scan_en`` tree (net6806 at
+``rebuffer6811/A``) and 83.0 ps on the ``scan_mode`` tree, against the cells'
+320 ps. Release 1.2 had 191.1 ps and 90.1 ps (run record r07). The sign-off
+electrical check, which times the tree in shift mode, passes in every mode.

@@ -215,6 +215,44 @@ edges above the derated capacity (the router had free tracks on each).
      - 5 (global route)
      - router 0, deck 0
      - 16,309 um2 cells, 56,461 um2 die
+   * - r08a
+     - 8619a83 (SRAM clock gates, one channel buffer a channel)
+     - detailed route, GDS, own measurements, sign-off electrical, slack,
+       power
+     - +14.4
+     - 0
+     - +6.8
+     - 5
+     - router 0
+     - 68.8% utilization; 108.9 mW
+   * - r08b
+     - 8619a83 with BUFx24 sub-tree buffers (not committed)
+     - clock tree (stopped)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - lead 11.2 ps by estimate
+   * - r08c
+     - 4c9eaee (one channel buffer a gate, trim of four swaps)
+     - detailed route, GDS, own measurements, sign-off electrical, slack,
+       power, views
+     - +22.7
+     - 0
+     - +5.5
+     - 6
+     - router 0
+     - 68.8% utilization; 109.1 mW
+   * - full6
+     - 1753a1c (release 1.3)
+     - make ci, make signoff and release run (make signoff: sign-off PASS)
+     - +22.7
+     - 0
+     - +5.5
+     - 6 (global route)
+     - router 0, deck 0
+     - 16,233 um2 cells, 56,461 um2 die
 
 2 Records
 =========
@@ -244,9 +282,14 @@ edges above the derated capacity (the router had free tracks on each).
 * full5_signoff.rst: ``make signoff`` and the release run of release 1.2 from a
   clean checkout, with the first attempt that the shift mode's crossings
   stopped.
+* r08_sram_gating_layouts.rst: the SRAM clock gating estimate from the
+  workload's access counts, and the gated layouts (r08a to r08c), the layout
+  of release 1.3.
 * r08_scan_enable_hold.rst: the causes of the three figures for ``scan_en``'s
   hold in the shift views, and the abstract check that counts the clock gates'
-  checks (r08b).
+  checks (r08h).
+* full6_signoff.rst: ``make ci``, ``make signoff`` and the release run of
+  release 1.3 from clean checkouts.
 
-runs/signoff.csv holds the main figures of full5, written by the sign-off
+runs/signoff.csv holds the main figures of full6, written by the sign-off
 command with ``--record``.
