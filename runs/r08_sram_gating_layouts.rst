@@ -171,7 +171,8 @@ after gating) was not examined further.
 ==========
 
 Each layout ran the whole flow from the gated RTL (commit 459bc28) on eight
-threads. The lead is the mean time by which the SRAM clocks arrive ahead of
+threads. What section 1.6 left unchecked, the gates in a layout, their
+enables' timing and the power check with them, is taken up here. The lead is the mean time by which the SRAM clocks arrive ahead of
 their engine's registers at SS: "estimate" after the tree on placement
 estimates, "routed" by the routed balance (flow report). Sign-off figures come
 from ``signoff run signoff/ftu.toml --only electrical,slack,power`` on the
@@ -255,7 +256,7 @@ minutes on eight threads). The own measurement on r08c reads 0.27 ps.
 
 ``scripts/diagnose/gate_slack.tcl`` gives the worst setup and hold slack at
 the sixteen gates' enable (ENA) and test enable (SE) pins on r08c, at one
-corner a run on the extracted routed wires (commit of this section). The
+corner a run on the extracted routed wires (script of commit 2a72ab9). The
 fast and slow modes hold ``scan_en`` at 0, so SE has no check there. On a
 release 1.2 layout, which has no gates, the script stops with exit code 2.
 
