@@ -64,7 +64,8 @@ STAMP_layout_floorplan := flow/config.mk flow/floorplan_pre.tcl flow/outline.tcl
                           flow/columns.tcl flow/pin_place.tcl flow/scan_swap.tcl flow/macro_place.tcl \
                           flow/tapcell.tcl flow/m7_reserve.tcl flow/pdn.tcl flow/supply_pins.tcl \
                           flow/layer_rc.tcl
-STAMP_layout_place     := flow/clock_root.tcl flow/scan_stitch.tcl flow/test_nets.tcl
+STAMP_layout_place     := flow/clock_root.tcl flow/global_place_post.tcl flow/spare_cells.tcl flow/spare_sites.tsv \
+                          flow/scan_stitch.tcl flow/test_nets.tcl
 STAMP_layout_cts       := flow/cts_pre.tcl flow/cts_post.tcl flow/test_nets_hold.tcl $(LAYOUT_WORK)/cts_args.txt
 STAMP_layout_route     := tools/route_post.tcl flow/sram_balance.tcl
 STAMP_layout_final     := flow/final.tcl tools/pnr_procs.tcl
