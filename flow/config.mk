@@ -91,10 +91,12 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export SKIP_REPORT_METRICS                = 1
 
-# The clock muxes are fixed at their pins before the placer runs, and the
-# scan chains are stitched by location once the cells have places.
+# The clock muxes are fixed at their pins before the placer runs. Once the
+# cells have places, the spare cell clusters are placed and fixed at the
+# centres of spare_sites.tsv, and the scan chains, spare flops included,
+# are stitched by location.
 export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/clock_root.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 
 # The test pins' trees are repaired with the fast mode's constants on
 # scan_en and scan_mode lifted, at placement and on global-route wires; the

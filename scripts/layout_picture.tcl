@@ -33,6 +33,10 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
+# Spare cells selected, which draws them in the selection's colour on top
+# (architecture, spare cells and ECOs)
+gui::selection_add_insts spare_*
+
 # The whole die, since offscreen there is no view to take the area from
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
