@@ -983,3 +983,179 @@ scripts do, on the final layout.
      - 48, at most 600 flops each, every chain shifts
 
 No figures from runs are given in this document, because none has been run.
+
+11 Spare cells and ECOs
+=======================
+
+From release 1.4 the base layout holds spare cells, so that a late
+functional change can be made in the metal layers alone, by an ECO on the
+routed database that takes its new gates and flops from the spares.
+
+11.1 Late changes and the cluster mix
+-------------------------------------
+
+The mix of a cluster follows from three changes of the kind that this block
+may need after tape-out. Each is mapped to the cells that it takes in the
+table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Change
+     - Cells it takes
+     - From a cluster beside
+   * - A new field of a configuration register, such as an enable bit or a
+       threshold of up to four bits
+     - one flop a bit on the core tree (the register fields are held on the
+       core side of the register handshake); a write enable from the address
+       decode and write strobe (NAND2, NOR2, INV); a hold mux a bit (AO22 and
+       INV); the read-back into the read data mux (AO22 or AOI22)
+     - the register block
+   * - A counter or compare fix, such as an off-by-one end count of the aging
+       scanner's interval counter, or a bucket compare changed from greater
+       or equal to greater
+     - XOR2 and XNOR2 for sum and equality bits, MAJ for a carry, AOI21,
+       OAI21, NAND3 and NOR3 for the compare terms, one or two flops for a
+       saturation or carry state
+     - the engine, hash or scanner concerned
+   * - An export field gated by a new condition, such as a record field
+       zeroed unless a new configuration bit is set
+     - AND2 (or NOR2 with an inverted operand) a gated bit, a flop holding the
+       condition for the beat, a BUFx4f to drive the condition across the
+       field's bits
+     - the packer and the egress FIFO
+
+A cluster holds the cells below, all RVT, the flavour of most of the
+block's cells: a change in metal cannot change a flavour, and RVT spares
+leak least of the flavours that meet the core clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+   * - Scan flop (``sdfh_core``, ``sdfh_io``, ``sdfh_reg``)
+     - SDFHx1
+     - 4
+   * - Inverter, buffer
+     - INVx2, BUFx4f
+     - 4, 2
+   * - NAND2, NOR2, NAND3, NOR3
+     - NAND2x1, NOR2x1, NAND3x1, NOR3x1
+     - 3, 3, 1, 1
+   * - AND2, OR2
+     - AND2x2, OR2x2
+     - 2, 2
+   * - AOI21, OAI21, AOI22, OAI22, AO22
+     - AOI21x1, OAI21x1, AOI22x1, OAI22x1, AO22x1
+     - 2, 2, 2, 1, 2
+   * - XOR2, XNOR2, MAJ
+     - XOR2x2, XNOR2x2, MAJx2
+     - 2, 2, 1
+   * - Tie low, tie high
+     - TIELOx1, TIEHIx1
+     - 1, 1
+   * - Cluster
+     - 38 cells
+     - 5.15 um2
+
+A cluster is named by its index NN, and its cells ``spare_NN_KIND_I``, such
+as ``spare_07_nand2_1`` or ``spare_02_sdfh_reg_0``; its tie cells are
+``spare_NN_tielo`` and ``spare_NN_tiehi`` on the nets ``spare_NN_lo`` and
+``spare_NN_hi``.
+
+11.2 Count and spread
+---------------------
+
+The spares are aimed at about 2% of the standard-cell area, and every point
+of a standard-cell row lies within 30 um of a cluster, so that an ECO's
+wires stay short in every region. The cluster centres come from the rows of
+the floorplan: a greedy cover of the row points by centres on the rows
+within 21 um, which leaves 9 um of the 30 um for a cluster's own extent,
+gives 62 centres (the table flow/spare_sites.tsv with its generator
+scripts/spares/sites.py). Clusters then stand in every region: the ingress
+and egress strips, each engine at its channel mouths, the hash and
+dispatcher, the packer, the register block and the clock muxes in the south
+corridor, and the two clock strips. 62 clusters of 5.15 um2 are 319 um2;
+the measured share of each layout's standard-cell area, the largest
+distance and the clusters of each region are given in its run record.
+
+11.3 Spare flops and the clock trees
+------------------------------------
+
+An ECO must never touch the clock tree, so each spare flop is clocked from
+the start, on the ungated root net of a tree (the net that the tree's last
+mux drives), and the tree builder takes it as a sink like any register.
+Each cluster's four flops take the tree of most of the 100 registers
+nearest to its centre, and half of them a second tree that holds at least a
+quarter of those registers; a tree with fewer than four spare flops then
+takes the flops of the clusters where its share is largest. The clk_io
+strips thus get ``sdfh_io`` flops, the core regions ``sdfh_core``, and the
+register block's corridor, the only region of clk_reg registers,
+``sdfh_reg``.
+
+The spare flops are scan flops on the scan chains, stitched by location like
+every other register. A flop that an ECO takes into use is then scanned
+already, every register stays on a chain after the ECO, and no ECO rewires a
+chain. In the base each spare flop shifts and captures its tied D like any
+register. This puts four flops a cluster on the chains and the scan enable
+tree, 248 in all.
+
+11.4 Ties
+---------
+
+Every input of a spare gate is tied to its cluster's TIELO and its output is
+open. A spare flop has D on the TIELO, SE on the scan enable net, and QN
+only on the next flop's scan input. The TIEHI stands for an ECO that needs a
+constant 1. An ECO takes a spare by moving its inputs from the tie net to
+the nets of the change; the tie cell stays for the cluster's other spares.
+
+11.5 Through the flow, and in sign-off
+--------------------------------------
+
+The spares are inserted after global placement, before the scan chains are
+stitched, on the free sites nearest to each centre, taps, fixed cells and
+placement blockages aside. They are placed fixed, so the detailed placer,
+the tree's legalization, repair and filler move the other cells off them and
+never move them. The spare gates, the tie cells and the tie nets are
+dont_touch, so repair neither resizes nor removes them and does not buffer
+the tie nets. The spare flops are not dont_touch, since a dont_touch flop
+stops the tree builder; repair does not resize them, since they time only
+their scan path, and the measurement of each layout checks every spare's
+cell, place and ties.
+
+The sign-off checks see them as follows.
+
+- structure: the spare gates' outputs drive nothing and each is a constant,
+  so the final netlist holds unloaded constant outputs; they are listed
+  under ``[[allow]]`` by name (``spare_*``) with this reason.
+- equiv and rtl: a spare gate drives nothing, and a spare flop drives only
+  the next scan input, which the functional comparison holds off with
+  ``scan_en`` at 0 (``[[inserted]]``), so no spare reaches an output or a
+  compared register.
+- power: the spare gates do not switch, since their inputs are tied; the
+  spare flops' clock pins switch every cycle of their tree, and their share
+  of the block's power is given in the run record of each layout.
+- scan: the spare flops are on the chains, which the scan shift simulation
+  of the final netlist traces and flushes.
+- crossings: a spare flop's D is a constant and its QN feeds only a flop of
+  its own tree, so it makes no crossing.
+
+11.6 The metal-only ECO
+-----------------------
+
+An ECO starts from the routed database of the base. Its change list names
+new cells by function (``inv``, ``nand2``, ``sdfh_core`` and so on) with the
+design's nets on their pins, and load pins of existing cells moved from one
+net to another. The ECO stage maps each new cell to the nearest free spare
+of its kind, moves its inputs off the ties, makes the connections, and
+reroutes only the nets that it touched; it places, moves, resizes, adds and
+removes no cell. It writes the database, GDS, netlist and parasitics as a
+flow variant of their own, and stops with an error, before any edit, on a
+change that asks for a kind or a count of spares that the base does not
+have. A separate sign-off configuration holds the same limits and settings,
+and compares the ECO's layout with the base's: cells in the same places and
+unchanged base layers, ports, pins, pin order and outline. The integration
+notes give the commands.

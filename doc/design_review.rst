@@ -13,7 +13,9 @@ second. Row L1 was found later, by reasoning about the glitch-free mux, and was
 confirmed by the testbench. Row L2 was found by the sign-off command's
 electrical check on release 1.1. Row L3 was found by reading the power report
 of release 1.2 against the macro's timing view, and row L4 by tracing the
-paths behind the hand-off check's one failing port in release 1.2. No requirement was eased. The findings are listed in the table below
+paths behind the hand-off check's one failing port in release 1.2. Row L5 was
+found by reading the released base ahead of tape-out for what a late
+functional change would take. No requirement was eased. The findings are listed in the table below
 with their fixes and the test or run that covers each.
 
 .. list-table::
@@ -238,6 +240,17 @@ with their fixes and the test or run that covers each.
      - Run record r08h; the hand-off check of the release 1.3 views, and the
        check failed by hand on an abstract with ``scan_en``'s hold arc moved
        to the scan flops' value.
+   * - L5
+     - The base of release 1.3 has no spare cells, so any change to the logic
+       after tape-out, however small, would take every layer of the block.
+     - medium
+     - 62 clusters of 38 spare cells, about 2% of the standard-cell area,
+       within 30 um of every row point, with spare scan flops on each tree's
+       ungated root net, and a scripted metal-only ECO stage that maps a
+       change list onto them (Architecture, section 11).
+     - Run record r09 (the spares' measurement, the layouts and a trial ECO
+       through the ECO sign-off configuration); the sign-off runs of release
+       1.4.
 
 2 Open items
 ============
