@@ -18,8 +18,9 @@ MEASURE_TABLES   := $(foreach mode,$(MEASURE_MODES),$(foreach corner,$(MEASURE_C
 
 MEASURE_CLOCK    := insertion insertion_match skew clock_slew pulse_shift
 MEASURE_LAYOUT   := vt_share utilization m7_reserve pins
-MEASURE_TIMING   := capture_hold
-MEASURE_RESULTS  := $(MEASURE_CLOCK) $(MEASURE_LAYOUT) $(MEASURE_TIMING)
+MEASURE_TIMING   := capture_hold scan_en_hold_ss scan_en_hold_ff
+MEASURE_SPARES   := spares
+MEASURE_RESULTS  := $(MEASURE_CLOCK) $(MEASURE_LAYOUT) $(MEASURE_TIMING) $(MEASURE_SPARES)
 
 # Every step leaves its log and exit code and lets the others run, so that
 # the summary shows each result. A step that cannot read its input ends
@@ -61,6 +62,30 @@ $(MEASURE_WORK)/result_capture_hold.log: $(MEASURE_WORK)/parasitics.log
 	$(call measure_step,MEASURE_DEF=$(MEASURE_DEF) MEASURE_MODE=capture MEASURE_SPEF_DIR=$(MEASURE_WORK)/spef \
 	    $(MEASURE_RUN) $(MEASURE_SCRIPTS)/capture_hold.tcl)
 
+# scan_en's hold in shift at the scan flops and clock gates, one corner a
+# session, since the tester budget counts from that corner's mean arrival
+$(MEASURE_WORK)/result_scan_en_hold_%.log: $(MEASURE_WORK)/parasitics.log
+	$(call measure_step,MEASURE_DEF=$(MEASURE_DEF) MEASURE_MODE=shift \
+	    MEASURE_CORNERS=$(if $(filter ss,$*),slow,fast) MEASURE_SPEF_DIR=$(MEASURE_WORK)/spef \
+	    $(MEASURE_RUN) $(MEASURE_SCRIPTS)/scan_enable_hold.tcl)
+
+# Spare cells: count, area share, distance from the rows, regions, trees and
+# ties, and their places and cells against the placed layout
+MEASURE_LEFS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
+MEASURE_SPARES_BASE ?= $(LAYOUT_DEF)/3_place.def
+MEASURE_SPARES_USED ?=
+
+$(MEASURE_WORK)/result_spares.log: $(MEASURE_SPARES_BASE)
+	$(call measure_step,python3 $(MEASURE_SCRIPTS)/spares.py --sites flow/spare_sites.tsv \
+	    --base $(MEASURE_SPARES_BASE) $(if $(MEASURE_SPARES_USED),--used $(MEASURE_SPARES_USED)) \
+	    --json $(MEASURE_WORK)/spares.json $(MEASURE_DEF) $(MEASURE_LEFS))
+
+# The spare measurement's own bad inputs, each of which must fail it
+measure-spares-selftest:
+	python3 $(MEASURE_SCRIPTS)/spares.py --selftest --jobs 3 --work $(BUILD)/measure/spares_selftest \
+	    --sites flow/spare_sites.tsv $(MEASURE_DEF) $(MEASURE_LEFS)
+
 measure-run: $(foreach result,$(MEASURE_RESULTS),$(MEASURE_WORK)/result_$(result).log)
 
 # ----------------------------------------------------------------------------
@@ -99,4 +124,4 @@ measure-summary:
 	done; \
 	if [ $$failed = 0 ]; then echo "MEASURE PASS"; else echo "MEASURE FAIL"; exit 1; fi
 
-.PHONY: measure measure-run measure-summary
+.PHONY: measure measure-run measure-summary measure-spares-selftest
