@@ -30,6 +30,7 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('des
 include tools/sim.mk
 include tools/synth.mk
 include tools/layout.mk
+include tools/eco.mk
 include tools/gatesim.mk
 include tools/handoff.mk
 include mk/measure.mk
@@ -144,5 +145,6 @@ help:
 	@echo "make signoff   full rebuild and sign-off"
 	@echo "make handoff   hand-off views from the final layout"
 	@echo "make handoff-check  abstract and LEF checks of the views"
+	@echo "make eco ECO=NAME   metal-only ECO of eco/NAME.eco on the final layout"
 
 .PHONY: help

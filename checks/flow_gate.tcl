@@ -47,7 +47,8 @@ if {[file exists $::env(GATE_PENDING)]} {
     close $channel
 }
 
-# Input ports that the sign-off configuration allows to be unread
+# Input ports that the sign-off configuration allows to be unread, its
+# included files too (paths from the project's root)
 proc allowed_unread_inputs {config} {
     if {![file exists $config]} {
         cannot_run "no sign-off configuration $config"
@@ -56,6 +57,16 @@ proc allowed_unread_inputs {config} {
     set text [read $channel]
     close $channel
     set names {}
+    set root [file dirname [file dirname [file normalize $config]]]
+    if {[regexp -line {^include\s*=\s*(.*)$} $text -> value]} {
+        set included [regexp -all -inline {"[^"]*"} $value]
+        if {[llength $included] == 0} {
+            cannot_run "unparsed include of $config: $value"
+        }
+        foreach name $included {
+            lappend names {*}[allowed_unread_inputs [file join $root [string trim $name {"}]]]
+        }
+    }
     foreach table [regexp -all -inline {\[\[allow\]\](?:(?!\n\[).)*} $text] {
         if {![regexp {what\s*=\s*"unread_input"} $table]} {
             continue

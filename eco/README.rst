@@ -1,0 +1,135 @@
+=========================
+Boatbill-FTU change lists
+=========================
+
+A change list gives a metal-only ECO of the final layout in terms of the
+design's nets and the spare cells' functions. ``make eco ECO=NAME`` applies
+``eco/NAME.eco`` to the final database with ``flow/eco.tcl`` (make include
+``tools/eco.mk``) and leaves the variant in ``build/flow/eco/NAME/``: the
+database, DEF, netlist, GDS, SPEF (``spef/ftu.spef``, for the slow and the
+fast corner), the report ``eco.rpt`` and the logs. ``ECO`` defaults to
+``trial``. Each new cell goes to the nearest free spare of its kind, and
+nothing is placed, moved, resized, added or removed. The variant's sign-off
+configuration is ``signoff/ftu_eco.toml``.
+
+1 Format
+========
+
+Each line holds one change. A ``#`` starts a comment that runs to the end of
+the line, and blank lines are skipped. Words are separated by blanks. Every
+other line is an error, and the stage then stops before any edit. The two
+kinds of line are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Meaning
+   * - ``cell NAME FUNCTION PIN=NET ...``
+     - A new cell of the function, on a free spare of that kind. NAME is the
+       change's own name for it (letters, digits and ``_``), unique in the
+       list, and kept in the report. A gate names every pin, inputs and
+       output. A flop names D and may name QN.
+   * - ``move INSTANCE/PIN NET``
+     - A load pin of a cell of the base leaves its net for NET. This breaks
+       the old net, which must keep a load, and joins NET.
+
+A NET is written in one of the forms of the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Form
+     - Net
+   * - a net of the base
+     - that net; it may take new loads, not a second driver
+   * - ``INSTANCE/PIN``
+     - the net on that pin in the base, before any change of the list
+   * - ``0``, ``1``
+     - the tie-low or tie-high net of the spare's own cluster, for gate
+       inputs only
+   * - any other name
+     - a new net, created with this name; exactly one cell output drives
+       it, and a cell input or a move loads it
+
+Names are written as in the netlist, such as
+``u_regs.rdata_reg[5]$_DFFE_PP_/D``. A spare flop's QN already drives the
+next scan input, so ``QN=NAME`` takes a new name for that net, and pins
+moved onto NAME join the flop's output net. The flop's clock, scan enable
+and scan input stay as they are.
+
+2 Functions
+===========
+
+The functions are the spare kinds of the base. Their cells and pins are
+given in the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Cell
+     - Inputs
+     - Output
+   * - ``inv``, ``buf``
+     - INVx2, BUFx4f
+     - A
+     - Y
+   * - ``nand2``, ``nor2``, ``and2``, ``or2``, ``xor2``, ``xnor2``
+     - NAND2x1, NOR2x1, AND2x2, OR2x2, XOR2x2, XNOR2x2
+     - A, B
+     - Y
+   * - ``nand3``, ``nor3``, ``maj``
+     - NAND3x1, NOR3x1, MAJx2
+     - A, B, C
+     - Y
+   * - ``aoi21``, ``oai21``
+     - AOI21x1, OAI21x1
+     - A1, A2, B
+     - Y
+   * - ``aoi22``, ``oai22``, ``ao22``
+     - AOI22x1, OAI22x1, AO22x1
+     - A1, A2, B1, B2
+     - Y
+   * - ``sdfh_core``, ``sdfh_io``, ``sdfh_reg``
+     - SDFHx1 on the core, clk_io or clk_reg tree
+     - D
+     - QN
+
+Every cell is RVT (``_ASAP7_75t_R``). A spare gate is free while all its
+inputs are on its cluster's tie nets and its output is open, and a spare
+flop while its D is on a tie net.
+
+3 Stage
+=======
+
+The stage reads the list and checks it in full before it edits anything:
+the syntax, the count of each function against the free spares of that
+kind, then every pin and net. A shortage stops it with a line that names
+the kind, the count asked and the count available. Each cell then goes to
+the free spare of its kind nearest, in Manhattan distance, to the centroid
+of the pins that its nets will have, and each spare is used once. Its
+inputs leave the tie net, its pins join the named nets and the moves are
+made. Only the nets that the change touched lose their wire and are routed
+again, globally and in detail. The stage fails on any router violation,
+wiring fault or unrouted net, and on any cell that is not where and what it
+was. ``eco.rpt`` lists the mapping, the nets rerouted and the violations
+left.
+
+4 Change lists
+==============
+
+The change lists of the project are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - List
+     - Change
+   * - ``trial.eco``
+     - Two spare inverters in series on the data input of the register
+       behind ``reg_rdata[5]``, a clk_reg path with over 4.3 ns of slack at
+       SS; the function is unchanged.
+   * - ``bad_kind.eco``
+     - 100 ``maj`` cells, where the base holds one a cluster (62); the stage
+       must stop on the count.
