@@ -1078,7 +1078,8 @@ gives 62 centres (the table flow/spare_sites.tsv with its generator
 scripts/spares/sites.py). Clusters then stand in every region: the ingress
 and egress strips, each engine at its channel mouths, the hash and
 dispatcher, the packer, the register block and the clock muxes in the south
-corridor, and the two clock strips. 62 clusters of 5.15 um2 are 319 um2;
+corridor, and the two clock strips. 55 clusters of 5.15 um2 and seven of
+3.69 um2 without flops (section 11.3) are 309 um2;
 the measured share of each layout's standard-cell area, the largest
 distance and the clusters of each region are given in its run record.
 
@@ -1094,14 +1095,20 @@ quarter of those registers; a tree with fewer than four spare flops then
 takes the flops of the clusters where its share is largest. The clk_io
 strips thus get ``sdfh_io`` flops, the core regions ``sdfh_core``, and the
 register block's corridor, the only region of clk_reg registers,
-``sdfh_reg``.
+``sdfh_reg``. A cluster whose 100 nearest registers do not lie within
+20 um of its centre has no flops: these are the seven clusters in the
+clock strips along the north and south edges, where no register stands.
+A spare flop there would be a lone sink 25 to 65 um from the nearest
+registers, and the tree would take it on a leaf of its own; the first
+layout with such flops had 11 ps more insertion delay and 10 ps more
+clock slew (run record r09). Those seven clusters hold 34 cells.
 
 The spare flops are scan flops on the scan chains, stitched by location like
 every other register. A flop that an ECO takes into use is then scanned
 already, every register stays on a chain after the ECO, and no ECO rewires a
 chain. In the base each spare flop shifts and captures its tied D like any
-register. This puts four flops a cluster on the chains and the scan enable
-tree, 248 in all.
+register. This puts 220 spare flops on the chains and the scan enable tree,
+four in each of 55 clusters.
 
 11.4 Ties
 ---------
@@ -1128,9 +1135,11 @@ cell, place and ties.
 
 The sign-off checks see them as follows.
 
-- structure: the spare gates' outputs drive nothing and each is a constant,
-  so the final netlist holds unloaded constant outputs; they are listed
-  under ``[[allow]]`` by name (``spare_*``) with this reason.
+- structure: the check finds nothing in the spares. Its constant outputs
+  are the block's output ports, and an open cell output or a tied cell
+  input is no finding, so no ``[[allow]]`` entry names them: the check
+  fails an entry that matches no finding, as an entry for ``spare_*`` did
+  (run record r09).
 - equiv and rtl: a spare gate drives nothing, and a spare flop drives only
   the next scan input, which the functional comparison holds off with
   ``scan_en`` at 0 (``[[inserted]]``), so no spare reaches an output or a

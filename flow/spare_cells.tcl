@@ -2,7 +2,7 @@
 # spare_cells.tcl  Spare cell clusters, placed and fixed after global placement
 # ----------------------------------------------------------------------------
 
-# Architecture, spare cells and ECOs: one cluster of 40 cells at each centre
+# Architecture, spare cells and ECOs: one cluster of 38 cells at each centre
 # of flow/spare_sites.tsv. Each cell goes to the free site nearest to its
 # centre, taps, fixed cells, other spares and placement blockages aside, and
 # stays FIXED; the detailed placer moves the other cells off it. Every gate
@@ -41,9 +41,13 @@ set spare_mix {
 set spare_flop_master SDFHx1
 set spare_flops       4
 # Registers around a cluster that decide its flops' trees, and the share of
-# them at which a second tree gets half the flops
+# them at which a second tree gets half the flops. A cluster whose registers
+# lie farther off than spare_reach has no flops: in the clock strips along
+# the north and south edges no register stands, and a spare flop there
+# would be a lone sink some 40 to 80 um from the tree's other leaves.
 set spare_neighbours  100
 set spare_second_pct  25
+set spare_reach       20.0
 
 proc spare_error {message} {
     error "spare_cells: $message"
@@ -191,21 +195,29 @@ proc tree_shares {registers x y count} {
         lappend near [list [expr {hypot($rx - $x, $ry - $y)}] $tree]
     }
     set shares [dict create core 0 io 0 reg 0]
-    foreach item [lrange [lsort -real -index 0 $near] 0 [expr {$count - 1}]] {
+    set nearest [lrange [lsort -real -index 0 $near] 0 [expr {$count - 1}]]
+    foreach item $nearest {
         dict incr shares [lindex $item 1]
     }
+    dict set shares reach [lindex $nearest end 0]
     return $shares
 }
 
 set flop_trees [dict create]
 set share_of [dict create]
+set reach_of [dict create]
 foreach centre $centres {
     lassign $centre index x y
     set shares [tree_shares $registers $x $y $spare_neighbours]
+    set reach [dict get $shares reach]
+    dict unset shares reach
     dict set share_of $index $shares
+    dict set reach_of $index $reach
     set ranked [lsort -integer -decreasing -stride 2 -index 1 $shares]
     lassign $ranked first first_count second second_count
-    if {$second_count * 100 >= $spare_second_pct * $spare_neighbours} {
+    if {$reach > $spare_reach * $dbu} {
+        dict set flop_trees $index {}
+    } elseif {$second_count * 100 >= $spare_second_pct * $spare_neighbours} {
         set half [expr {$spare_flops / 2}]
         dict set flop_trees $index [concat [lrepeat $half $first] [lrepeat [expr {$spare_flops - $half}] $second]]
     } else {
@@ -363,7 +375,7 @@ set created 0
 set area 0
 set report [open $::env(REPORTS_DIR)/spare_cells.rpt w]
 puts $report "Spare cell clusters (flow/spare_sites.tsv), flops' trees from the $spare_neighbours nearest registers"
-puts $report [format "%-7s %9s %9s  %-20s %s" cluster x_um y_um "core/io/reg near" "flop trees"]
+puts $report [format "%-7s %9s %9s  %-20s %8s  %s" cluster x_um y_um "core/io/reg near" "reach_um" "flop trees"]
 foreach centre $centres {
     lassign $centre index x y
     set prefix spare_$index
@@ -425,8 +437,10 @@ foreach centre $centres {
     $low setDoNotTouch 1
     $high setDoNotTouch 1
     set shares [dict get $share_of $index]
-    puts $report [format "%-7s %9.3f %9.3f  %-20s %s" $index [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
-        "[dict get $shares core]/[dict get $shares io]/[dict get $shares reg]" [dict get $flop_trees $index]]
+    set trees [dict get $flop_trees $index]
+    puts $report [format "%-7s %9.3f %9.3f  %-20s %8.1f  %s" $index [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+        "[dict get $shares core]/[dict get $shares io]/[dict get $shares reg]" \
+        [expr {[dict get $reach_of $index] / double($dbu)}] [expr {[llength $trees] ? $trees : "none"}]]
 }
 set tree_count [dict create core 0 io 0 reg 0]
 dict for {index trees} $flop_trees {
