@@ -4,14 +4,21 @@
 
 # The trial change of eco/trial.eco on the final layout, with the locked
 # limits and the settings of the base (ftu.settings.toml). The synthesized
-# netlist stays the reference, as the trial leaves the function as it was.
+# netlist stays the reference, as the trial leaves the function as it was;
+# an ECO that changes the function names the netlist synthesized from the
+# changed RTL instead.
 # The hand-off views are those of the base, so no view is rebuilt here.
 include = ["signoff/ftu.limits.toml", "signoff/ftu.settings.toml"]
 
+# The change list's name: signoff run signoff/ftu_eco.toml -D eco=NAME
+# judges the variant that make eco ECO=NAME wrote.
+[vars]
+eco = "trial"
+
 [files]
 synth = "build/synth/ftu.v"
-def   = "build/flow/eco/trial/ftu.def"
-gds   = "build/flow/eco/trial/ftu.gds"
+def   = "build/flow/eco/$eco/ftu.def"
+gds   = "build/flow/eco/$eco/ftu.gds"
 
 # ----------------------------------------------------------------------------
 # Frozen base
