@@ -585,12 +585,17 @@ proc source_of {net} {
     return [list none "" $inversions]
 }
 
+# Spare flops are off the chains, their scan input and enable tied in their
+# cluster, and the spare cell measurement checks them.
 set plain 0
+set spare_flops 0
 set scan_flops {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[regexp {^DFFHQN} $master]} {
         incr plain
+    } elseif {[regexp {^SDFH} $master] && [string match spare_* [$inst getName]]} {
+        incr spare_flops
     } elseif {[regexp {^SDFH} $master]} {
         lappend scan_flops $inst
     }
@@ -603,7 +608,7 @@ foreach inst $scan_flops {
     }
 }
 verdict scan.flops [expr {$plain == 0 && [llength $scan_flops] > 0}] \
-    "[llength $scan_flops] scan flops, $plain plain DFFHQN left, flops by cell: $flops"
+    "[llength $scan_flops] scan flops, $spare_flops spare flops aside, $plain plain DFFHQN left, flops by cell: $flops"
 verdict scan.enable [expr {$enable_bad == 0}] "$enable_bad scan flops whose SE is not scan_en through buffers"
 
 # Each scan input starts a chain, each flop feeds at most one scan input

@@ -1103,20 +1103,24 @@ registers, and the tree would take it on a leaf of its own; the first
 layout with such flops had 11 ps more insertion delay and 10 ps more
 clock slew (run record r09). Those seven clusters hold 34 cells.
 
-The spare flops are scan flops on the scan chains, stitched by location like
-every other register. A flop that an ECO takes into use is then scanned
-already, every register stays on a chain after the ECO, and no ECO rewires a
-chain. In the base each spare flop shifts and captures its tied D like any
-register. This puts 220 spare flops on the chains and the scan enable tree,
-four in each of 55 clusters.
+The spare flops are scan flops (the cell of the block's registers), but
+they stay off the scan chains, with their scan input and scan enable tied
+low. On the chains, stitched by location, each spare's QN would feed the
+next register's scan input; the sign-off equivalence check, which compares
+the functional mode with ``scan_en`` at 0, then left the next state of 74
+of them undecided and failed (layout r09b, run record r09), and off the
+chains every register is proved. A flop that an ECO takes into use is
+therefore not scanned unless the ECO also stitches it into a chain in metal
+(its scan input and enable moved onto the chain and ``scan_en``), which the
+ECO's change list then names. 220 spare flops stand in 55 clusters, four in
+each.
 
 11.4 Ties
 ---------
 
 Every input of a spare gate is tied to its cluster's TIELO and its output is
-open. A spare flop has D on the TIELO, SE on the scan enable net, and QN
-only on the next flop's scan input. The TIEHI stands for an ECO that needs a
-constant 1. An ECO takes a spare by moving its inputs from the tie net to
+open. A spare flop has D, SE and SI on the TIELO, its clock on its tree, and
+QN open. The TIEHI stands for an ECO that needs a constant 1. An ECO takes a spare by moving its inputs from the tie net to
 the nets of the change; the tie cell stays for the cluster's other spares.
 
 11.5 Through the flow, and in sign-off
@@ -1140,17 +1144,17 @@ The sign-off checks see them as follows.
   input is no finding, so no ``[[allow]]`` entry names them: the check
   fails an entry that matches no finding, as an entry for ``spare_*`` did
   (run record r09).
-- equiv and rtl: a spare gate drives nothing, and a spare flop drives only
-  the next scan input, which the functional comparison holds off with
-  ``scan_en`` at 0 (``[[inserted]]``), so no spare reaches an output or a
-  compared register.
+- equiv and rtl: no spare drives anything, so no spare reaches an output
+  or a compared register; the spare flops' next states (their tied D) are
+  proved with the rest.
 - power: the spare gates do not switch, since their inputs are tied; the
   spare flops' clock pins switch every cycle of their tree, and their share
   of the block's power is given in the run record of each layout.
-- scan: the spare flops are on the chains, which the scan shift simulation
-  of the final netlist traces and flushes.
-- crossings: a spare flop's D is a constant and its QN feeds only a flop of
-  its own tree, so it makes no crossing.
+- scan: the spare flops are off the chains; the floorplan check and the
+  scan shift simulation count the chains' flops without them, and the spare
+  measurement checks that their scan input and enable stay tied.
+- crossings: a spare flop's inputs are constants and its QN is open, so it
+  makes no crossing.
 
 11.6 The metal-only ECO
 -----------------------

@@ -53,10 +53,11 @@ A NET is written in one of the forms of the table below.
        it, and a cell input or a move loads it
 
 Names are written as in the netlist, such as
-``u_regs.rdata_reg[5]$_DFFE_PP_/D``. A spare flop's QN already drives the
-next scan input, so ``QN=NAME`` takes a new name for that net, and pins
-moved onto NAME join the flop's output net. The flop's clock, scan enable
-and scan input stay as they are.
+``u_regs.rdata_reg[5]$_DFFE_PP_/D``. A spare flop's QN is open in the
+base, so ``QN=NAME`` gives the new net that it drives, and pins moved onto
+NAME join it. The flop's clock stays as it is, and its scan enable and scan
+input stay tied: the flop is not on a scan chain (Architecture, section
+11.3).
 
 2 Functions
 ===========

@@ -93,8 +93,8 @@ export SKIP_REPORT_METRICS                = 1
 
 # The clock muxes are fixed at their pins before the placer runs. Once the
 # cells have places, the spare cell clusters are placed and fixed at the
-# centres of spare_sites.tsv, and the scan chains, spare flops included,
-# are stitched by location.
+# centres of spare_sites.tsv, and the scan chains are stitched by
+# location, the spare flops left off them.
 export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/clock_root.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 

@@ -519,7 +519,15 @@ proc reconnect {iterm net} {
 
 proc change_net {name} {
     if {[dict exists $::aliases $name]} {
-        return [[[dict get $::mapping [dict get $::aliases $name]] findITerm QN] getNet]
+        # A spare flop's QN is open in the base: its net is made here, once
+        set iterm [[dict get $::mapping [dict get $::aliases $name]] findITerm QN]
+        if {[$iterm getNet] eq "NULL"} {
+            set net [odb::dbNet_create $::block $name]
+            $net setSigType SIGNAL
+            dict set ::created $name 1
+            reconnect $iterm $net
+        }
+        return [$iterm getNet]
     }
     set net [find_net $name]
     if {$net eq "NULL"} {
@@ -538,6 +546,7 @@ dict for {name cell} $cells {
     regexp {^spare_(\d\d)_} [$spare getName] -> cluster
     dict for {pin net} [dict get $cell nets] {
         if {$pin eq "QN"} {
+            change_net $net
             continue
         }
         set iterm [$spare findITerm $pin]

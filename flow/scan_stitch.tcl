@@ -53,11 +53,16 @@ proc clock_tree {net roots} {
     return ""
 }
 
+# Spare flops stay off the chains (architecture, spare cells and ECOs):
+# their scan input and enable are tied in their cluster.
 set scan_flops {}
 set unscanned  {}
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[regexp {^SDFH} $master]} {
+    if {[regexp {^SDFH} $master] && [string match spare_* [$inst getName]]} {
+        incr spare_flops
+    } elseif {[regexp {^SDFH} $master]} {
         lappend scan_flops $inst
     } elseif {[regexp {^(DFF|DHL|DLL)} $master]} {
         lappend unscanned $inst
@@ -377,4 +382,4 @@ if {$index != $chain_count || $longest > $chain_limit} {
 dict for {tree chains} $chains_of {
     puts [format "Scan stitch: %-4s tree %5d flops in %2d chains" $tree [llength [dict get $members $tree]] $chains]
 }
-puts "Scan stitch: $index chains, longest $longest flops, [llength $first_stages] synchronizer pairs kept in order"
+puts "Scan stitch: $index chains, longest $longest flops, [llength $first_stages] synchronizer pairs kept in order, $spare_flops spare flops left off"

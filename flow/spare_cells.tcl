@@ -7,11 +7,11 @@
 # centre, taps, fixed cells, other spares and placement blockages aside, and
 # stays FIXED; the detailed placer moves the other cells off it. Every gate
 # input is tied to the cluster's TIELO, gate outputs stay open. The four
-# flops of a cluster are scan flops with D tied, SE on the scan enable net
-# and CLK on the ungated root net of the clock tree whose registers lie
-# around the cluster; the scan chains, stitched next, take them in by
-# location. Gates, ties and tie nets are dont_touch; the flops are not,
-# since a dont_touch flop stops the clock tree builder.
+# flops of a cluster are scan flops with D, SE and SI tied and QN open, and
+# CLK on the ungated root net of the clock tree whose registers lie around
+# the cluster; the scan stitch, which runs next, leaves them off the chains.
+# Gates, ties and tie nets are dont_touch; the flops are not, since a
+# dont_touch flop stops the clock tree builder.
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
@@ -148,7 +148,6 @@ dict for {name tree} $spare_roots {
 
 set registers {}
 set tree_of_net [dict create]
-set scan_enables [dict create]
 foreach inst [$block getInsts] {
     if {![regexp {^SDFH} [[$inst getMaster] getName]]} {
         continue
@@ -167,24 +166,10 @@ foreach inst [$block getInsts] {
     }
     lassign [$inst getLocation] x y
     lappend registers [list $x $y $tree]
-    set enable [[$inst findITerm SE] getNet]
-    if {$enable ne "NULL"} {
-        dict incr scan_enables [$enable getName]
-    }
 }
 if {[llength $registers] == 0} {
     spare_error "no scan flop on a clock tree"
 }
-# The scan enable net of the scan flops
-set enable_name ""
-set enable_count 0
-dict for {name count} $scan_enables {
-    if {$count > $enable_count} {
-        set enable_name $name
-        set enable_count $count
-    }
-}
-set scan_enable [$block findNet $enable_name]
 
 # Trees of each cluster's flops: the tree of most of the registers around
 # it, and half the flops to a second tree that holds a quarter of them
@@ -410,8 +395,9 @@ foreach centre $centres {
         spare_supplies $inst $vdd $vss
         switch $role {
             flop {
-                [$inst findITerm D] connect $low
-                [$inst findITerm SE] connect $scan_enable
+                foreach pin {D SE SI} {
+                    [$inst findITerm $pin] connect $low
+                }
                 [$inst findITerm CLK] connect [dict get $root_net $tree]
             }
             gate {
@@ -449,6 +435,6 @@ dict for {index trees} $flop_trees {
     }
 }
 puts $report ""
-puts $report "Spare cells: $created in [llength $centres] clusters, [format %.1f $area] um2; flops by tree: $tree_count; scan enable net $enable_name"
+puts $report "Spare cells: $created in [llength $centres] clusters, [format %.1f $area] um2; flops by tree: $tree_count"
 close $report
 puts "Spare cells: $created in [llength $centres] clusters, [format %.1f $area] um2, flops by tree: $tree_count"

@@ -107,8 +107,9 @@ for {set index 0} {$index < $chain_count} {incr index} {
 }
 
 set scan_flops 0
+# Spare flops are off the chains (architecture, spare cells and ECOs).
 foreach cell [get_cells -quiet *] {
-    if {[string match SDFH* [get_property $cell ref_name]]} {
+    if {[string match SDFH* [get_property $cell ref_name]] && ![string match spare_* [get_full_name $cell]]} {
         incr scan_flops
     }
 }

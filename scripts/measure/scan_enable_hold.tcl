@@ -26,7 +26,8 @@ set scan_flops 0
 set gates 0
 foreach cell [get_cells *] {
     set ref [get_property $cell ref_name]
-    if {[string match SDFH* $ref]} {
+    if {[string match SDFH* $ref] && ![string match spare_* [get_full_name $cell]]} {
+        # Spare flops have their scan enable tied (architecture, spare cells)
         incr scan_flops
     } elseif {[string match ICG* $ref] && ![string match u_clocking.* [get_full_name $cell]]} {
         # The clock muxes' leg gates take their enables from the mux flops

@@ -840,11 +840,16 @@ def measure(args):
         if name in used_set:
             continue
         flops_checked += 1
-        net = layout.pin_net.get((name, "D"))
-        if net not in tie_nets(spares[name]["cluster"]):
-            flop_problems.append(f"{name} D on {net or 'no net'}")
+        # Off the scan chains: D, SE and SI tied, QN open
+        for pin in ("D", "SE", "SI"):
+            net = layout.pin_net.get((name, pin))
+            if net not in tie_nets(spares[name]["cluster"]):
+                flop_problems.append(f"{name} {pin} on {net or 'no net'}")
+        qn = layout.pin_net.get((name, "QN"))
+        if qn and [p for p in layout.nets.get(qn, []) if p != (name, "QN")]:
+            flop_problems.append(f"{name} QN drives {qn}")
     checks.add("flop_ties", not flop_problems,
-               f"{flops_checked} free spare flops with D on their cluster's tie net"
+               f"{flops_checked} free spare flops with D, SE and SI on their cluster's tie net and QN open"
                + (f"; {listing(flop_problems, 4)}" if flop_problems else ""))
 
     # Base layout
