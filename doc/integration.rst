@@ -12,13 +12,14 @@ M7, leaves a third of the M7 tracks to the chip, and carries its supply on M8
 and M9. It is timed in three modes (fast, slow and shift) at the SS and FF
 corners on one routed database.
 
-These notes describe release 1.3 (commit 1753a1c), whose layout is that of run
-record r08 (r08c). Against release 1.2 it gates each SRAM macro's clock with an
-integrated clock gate enabled by the macro's chip enable, which takes the
-block's power on the sign-off workload from 161.3 mW to 109.1 mW (section 10),
-and its hand-off check counts the clock gates' checks, so that all six abstract
-checks pass (section 2.3). Its sign-off verdicts are given in the README and
-run record full6. The views below are those of this layout.
+These notes describe release 1.4 (commit ab3d33a), whose layout is that of
+run record r09 (r09c). Against release 1.3 it holds 62 clusters of spare
+cells, placed and fixed in every region of the floorplan, and a scripted
+metal-only ECO stage that maps a change list onto them (section 12). Its
+function, ports, pins, outline and LEF are those of release 1.3; the
+Liberty views are rebuilt from the new layout. Its sign-off verdicts are
+given in the README and run record full7. The views below are those of this
+layout.
 
 2 Views
 =======
@@ -118,12 +119,14 @@ the first kind, so it read ``scan_en``'s hold in shift mode at the scan flops
 whose clock arrives about 137 ps earlier; there the flat block gives 74.05 and
 7.57 ps, within 0.92 and 0.49 ps of the shift abstracts (run record r08h,
 release 1.2 layout). The abstract was right, and the check had failed it. All
-six checks pass on release 1.3.
+six checks pass on releases 1.3 and 1.4.
 
 A top should time ``scan_en``'s hold from the shift abstracts' arcs, which are
 the clock gates' test-enable checks counted from the block's ``scan_clk`` pin.
-On the release 1.3 views these give 203.0 ps at SS and 37.9 ps at FF (the
-flat block 201.8 and 37.4 ps, layout r08c); the top adds its own
+On the release 1.4 views these give 223.4 ps at SS and 50.2 ps at FF (the
+flat block 222.4 and 49.7 ps, layout r09c, run full7; release 1.3: 203.0
+and 37.9 ps);
+the top adds its own
 driver, input delay and clock arrival. The sign-off timer's figure for the flat
 block (about 400 ps at SS in release 1.2) holds the block's own tester budget,
 whose input delay counts from an engine register's clock pin through a BUFx2
@@ -326,8 +329,8 @@ other modes. ``clk_sel`` and the three resets are asynchronous inputs.
 
 The insertion delay of a clock is its latest rise arrival at a register or
 macro clock pin, counted from the block's pin without the chip's driver. The
-figures, measured on the hand-off layout in run full6 (release 1.3, commit
-1753a1c), are given in the table below.
+figures, measured on the hand-off layout of release 1.4 (commit ab3d33a,
+layout r09c, run full7), are given in the table below.
 
 .. list-table::
    :header-rows: 1
@@ -341,47 +344,49 @@ figures, measured on the hand-off layout in run full6 (release 1.3, commit
    * - ``pll_a``
      - fast
      - 380 ps
-     - 357.8 ps
-     - 231.9 ps
-     - full6
+     - 376.3 ps
+     - 229.3 ps
+     - full7
    * - ``pll_b``
      - slow
      - 380 ps
-     - 356.3 ps
-     - 230.9 ps
-     - full6
+     - 375.1 ps
+     - 228.5 ps
+     - full7
    * - ``pll_a`` against ``pll_b``, sink by sink
      - fast and slow
      - 25 ps
-     - 1.5 ps
-     - 1.0 ps
-     - full6
+     - 1.2 ps
+     - 0.8 ps
+     - full7
    * - ``clk_io``
      - fast and slow
      - none
-     - 257.0 ps
-     - 175.4 ps
-     - full6
+     - 252.8 ps
+     - 168.2 ps
+     - full7
    * - ``clk_reg``
      - fast and slow
      - none
-     - 81.2 ps
-     - 47.8 ps
-     - full6
+     - 83.1 ps
+     - 48.6 ps
+     - full7
    * - ``scan_clk``, all three trees
      - shift
      - none
-     - 297.1 ps
-     - 197.9 ps
-     - full6
+     - 306.7 ps
+     - 193.6 ps
+     - full7
 
-The earliest arrivals of the same run are 341.3 ps (pll_a) and 339.7 ps
-(pll_b) at SS, so the core domain spreads over 16.6 ps at SS and 28.5 ps at FF,
-and scan_clk over the three trees over 25.3 ps at SS and 38.5 ps at FF. The
-SRAM clock pins, behind their clock gates, lie inside the registers' window,
-4.0 ps ahead of the mean of their engine's registers at SS on average (-8.6 to
-+9.1 ps, flow report). Release 1.2 had 365.0 ps (pll_a) and 363.6 ps (pll_b)
-at SS, release 1.1 363.7 and 356.5 ps, and release 1.0 355.3 and 347.8 ps.
+The earliest arrivals of the same run are 345.2 ps (pll_a) and 344.0 ps
+(pll_b) at SS, so the core domain spreads over 31.1 ps at SS and 16.2 ps at FF,
+and scan_clk over the three trees over 31.1 ps at SS and 33.5 ps at FF. The
+220 spare flops are sinks of these trees like any register. The SRAM clock
+pins, behind their clock gates, lie inside the registers' window, 22.3 ps
+ahead of the mean of their engine's registers at SS on average (12.3 to
+30.6 ps, flow report). Release 1.3 had 357.8 ps (pll_a) and 356.3 ps (pll_b)
+at SS, release 1.2 365.0 and 363.6 ps, release 1.1 363.7 and 356.5 ps, and
+release 1.0 355.3 and 347.8 ps.
 
 The skew limit is 60 ps in each domain, and in shift mode over the sinks of all
 three trees. Because pll_a and pll_b reach the same sinks through one tree, the
@@ -586,7 +591,7 @@ height. The LEF abstract also gives each supply pin every M8 strap of its net,
 which runs the full width, so the chip's grid can connect to either layer.
 
 The power and IR drop figures of the block are given in the table below. They
-come from run full6 (release 1.3, commit 1753a1c), and they are estimates
+come from run full7 (release 1.4, commit f6f9ffe), and they are estimates
 because the SRAM has a typical view only.
 
 .. list-table::
@@ -597,15 +602,15 @@ because the SRAM has a typical view only.
      - Result
    * - Power on the testbench's sustained workload
      - none
-     - 109.1 mW, of which 50.3 mW in the SRAMs (release 1.2: 161.3 mW and
-       100.6 mW)
+     - 109.7 mW, of which 50.3 mW in the SRAMs and 0.33 mW in the spare
+       cells (release 1.3: 109.1 mW; release 1.2: 161.3 mW and 100.6 mW)
    * - Static IR drop per rail at the typical corner (0.7 V)
      - 2.5%
-     - 0.69% on VDD and 0.65% on VSS (release 1.2: 0.99%)
+     - 0.71% on VDD and 0.76% on VSS (release 1.3: 0.69% and 0.65%)
 
 The static IR drop counts 2.5 mW for each SRAM (40 mW in all), as the
 specification sets, and the power figure holds the same 40 mW. The rest of the
-SRAMs' share, 10.3 mW in release 1.3 against 60.6 mW in release 1.2, comes
+SRAMs' share, 10.3 mW in releases 1.3 and 1.4 against 60.6 mW in release 1.2, comes
 from their typical view and is almost all clock pin energy, which the clock
 gates now spend only in the macros' access cycles. The limit is counted from the block's own
 supply pins. The drop in the chip's grid above those pins adds to it, so the
@@ -631,3 +636,112 @@ estimates.
      - SRAM power from the typical view, activity from one workload
    * - Static IR drop
      - 2.5 mW for each SRAM, as the specification sets
+
+12 Spare cells and metal-only ECOs
+==================================
+
+From release 1.4 the block holds spare cells for a change made in the metal
+layers alone (Architecture, section 11). A top sees them only as cells of
+the block: they add no port, no pin and no arc to the views.
+
+12.1 The spares
+---------------
+
+There are 62 clusters, one at each centre of ``flow/spare_sites.tsv``,
+placed fixed on the rows, 2,328 cells and 308.9 um2 in all (1.88% of the
+standard-cell area, run record r09). Each cluster holds the cells of the
+table below, all RVT, with every input tied to its cluster's TIELO and
+every output open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - A cluster
+     - In all
+   * - inv, buf
+     - INVx2, BUFx4f
+     - 4, 2
+     - 248, 124
+   * - nand2, nor2, nand3, nor3
+     - NAND2x1, NOR2x1, NAND3x1, NOR3x1
+     - 3, 3, 1, 1
+     - 186, 186, 62, 62
+   * - and2, or2
+     - AND2x2, OR2x2
+     - 2, 2
+     - 124, 124
+   * - aoi21, oai21, aoi22, oai22, ao22
+     - AOI21x1, OAI21x1, AOI22x1, OAI22x1, AO22x1
+     - 2, 2, 2, 1, 2
+     - 124, 124, 124, 62, 124
+   * - xor2, xnor2, maj
+     - XOR2x2, XNOR2x2, MAJx2
+     - 2, 2, 1
+     - 124, 124, 62
+   * - sdfh_core, sdfh_io, sdfh_reg (scan flops)
+     - SDFHx1
+     - 4, or none in the clock strips
+     - 152, 64, 4
+   * - tie low, tie high
+     - TIELOx1, TIEHIx1
+     - 1, 1
+     - 62, 62
+
+The clusters lie in every region: 17 in the ingress strip, 11 beside the
+egress FIFO, 6 or 7 at each engine, 4 at the packer, one each at the hash,
+the register block and the clock muxes in the south corridor, and seven in
+the clock strips along the north and south edges, which hold no flops. No
+point of a standard-cell row lies farther than 20.0 um from a cluster's
+cells (21.7 um from its centre). Each spare flop is clocked from the
+ungated root of the tree of the registers around it, so an ECO never
+touches the clock tree; the spare flops are off the scan chains, their scan
+input and enable tied, so the chains are those of the registers alone, and
+a spare flop that an ECO takes into use is not scanned unless the ECO
+stitches it in.
+Names are ``spare_NN_KIND_I`` and ``spare_NN_tielo`` or ``spare_NN_tiehi``
+on the nets ``spare_NN_lo`` and ``spare_NN_hi``; ``make measure`` lists
+every cluster with its place, cells and region.
+
+12.2 Running a metal-only ECO
+-----------------------------
+
+An ECO starts from the block's built base (``make final``, or ``make
+signoff``) and a change list ``eco/NAME.eco``, whose format is given in
+eco/README.rst: new cells by function with the design's nets on their pins,
+and load pins moved from one net to another. Then:
+
+.. code-block:: text
+
+    make eco ECO=NAME THREADS=8
+    signoff run signoff/ftu_eco.toml -D eco=NAME --out build/signoff/eco-NAME
+
+The first maps each new cell to the nearest free spare of its kind, takes
+its inputs off the tie net, makes the connections and reroutes the touched
+nets alone, with no cell placed, moved, resized, added or removed, and
+leaves the database, DEF, netlist, GDS and SPEF in ``build/flow/eco/NAME``
+with the mapping in ``eco.rpt``. It stops before any edit on a change that
+asks for a kind or count of spares that the base does not have, and fails
+on any router violation or on any cell whose master or place differs from
+the base. The second judges the variant with the block's limits and
+settings and compares it with the base (``[frozen]``: base layers, ports,
+pins, pin order and outline kept). An ECO that changes the function sets
+``files.synth`` of that configuration to the netlist synthesized from the
+changed RTL. After a real ECO the hand-off views are built again from the
+variant, and the top takes the new views with the same LEF.
+
+The trial ECO of run record r09 (an inverter pair in a register read-back
+bit, function unchanged) took 75 s to the GDS and SPEF on 4 threads.
+
+12.3 scan_en hold at the scan flops
+-----------------------------------
+
+Under the block's own shift constraints (the tester budget, counted from the
+mean clock arrival at the registers) ``scan_en``'s worst hold at the scan
+flops' SE pins is 542.8 ps at SS and 245.9 ps at FF on release 1.4, and at
+the clock gates' test enables 516.1 ps and 236.9 ps (run record r09). These are
+the block's figures for its own tester, whose input delay counts from the
+registers' mean clock arrival. A top times ``scan_en`` from the shift
+abstracts' arcs instead, which give 223.4 ps at SS and 50.2 ps at FF from
+the block's ``scan_clk`` pin (section 2.3).

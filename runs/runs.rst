@@ -253,6 +253,46 @@ edges above the derated capacity (the router had free tracks on each).
      - 6 (global route)
      - router 0, deck 0
      - 16,233 um2 cells, 56,461 um2 die
+   * - r09a
+     - bcce362 (spare cells, four flops in every cluster)
+     - detailed route, GDS, own measurements, sign-off electrical, slack,
+       power, structure
+     - +55.7
+     - 0
+     - +8.2
+     - 8
+     - router 0
+     - 69.4% utilization; 110.0 mW; insertion 369.0 ps, clock slew 80.1 ps
+   * - r09b
+     - 6e2660e (no spare flops in the clock strips)
+     - detailed route, GDS, own measurements, sign-off electrical, slack,
+       power, structure, equiv (failed: spare flops on the chains), views
+     - +38.2
+     - 0
+     - +7.9
+     - 5
+     - router 0
+     - 69.2% utilization; 109.9 mW; 2,328 spares, 308.9 um2 (1.88%)
+   * - r09c
+     - 6c731ae (spare flops off the chains)
+     - detailed route, GDS, own measurements, sign-off equiv and structure,
+       views, trial ECO and its sign-off
+     - +26.4 (full7)
+     - 0
+     - +7.4 (full7)
+     - 10
+     - router 0
+     - 69.2% utilization; insertion 376.3 ps; 2,328 spares, 308.9 um2
+       (1.88%)
+   * - full7
+     - f6f9ffe (release 1.4)
+     - make ci, make signoff and release run (make signoff: sign-off PASS)
+     - +26.4
+     - 0
+     - +7.4
+     - 10 (global route)
+     - router 0, deck 0
+     - 16,454 um2 cells, 56,461 um2 die; 109.7 mW
 
 2 Records
 =========
@@ -291,5 +331,12 @@ edges above the derated capacity (the router had free tracks on each).
 * full6_signoff.rst: ``make ci``, ``make signoff`` and the release run of
   release 1.3 from clean checkouts.
 
-runs/signoff.csv holds the main figures of full6, written by the sign-off
+* r09_spare_cells.rst: the spare cells in the layout (r09a to r09c), their
+  measurement, the spare flops taken off the scan chains, ``scan_en``'s hold
+  at the scan flops, and a trial metal-only ECO through its sign-off
+  configuration, on the layout of release 1.4.
+* full7_signoff.rst: ``make ci``, ``make signoff`` and the release run of
+  release 1.4 from clean checkouts.
+
+runs/signoff.csv holds the main figures of full7, written by the sign-off
 command with ``--record``.
