@@ -732,7 +732,7 @@ changed RTL. After a real ECO the hand-off views are built again from the
 variant, and the top takes the new views with the same LEF.
 
 The trial ECO of run record r09 (an inverter pair in a register read-back
-bit, function unchanged) took 75 s to the GDS and SPEF on 4 threads.
+bit, function unchanged) took 70 s to the GDS and SPEF on 4 threads.
 
 12.3 scan_en hold at the scan flops
 -----------------------------------
