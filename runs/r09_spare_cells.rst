@@ -276,6 +276,44 @@ log):
 -------------------------
 
 ``signoff run signoff/ftu_eco.toml --only logic,timing,layout,decks,goals -j 4
---out build/signoff/eco-trial`` on the r09c variant was running when this
-section was written: frozen, equiv, rtl, lvs, electrical, slack, power and
-ir had passed.
+--out build/signoff/eco-trial`` on the r09c variant, started at 02:30; the
+lines as printed up to 04:09, when this record was written and the run's
+timing audits (clocks, sdc, constrained, exceptions) and goals had not yet
+ended:
+
+.. code-block:: text
+
+    signoff 1.6d: ftu_eco (block, asap7); logs in build/signoff/eco-trial
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 56 s
+    PASS  size         2 of 2 items passed, 61 s
+    PASS  structure    7 of 7 items passed, 71 s
+    PASS  grid         7 of 7 items passed, 83 s
+    PASS  frozen       5 of 5 items passed, 210 s
+    PASS  lvs          7 of 7 items passed, 402 s
+    PASS  equiv        6 of 6 items passed, 582 s
+    PASS  macros       7 of 7 items passed, 582 s
+    PASS  rtl          7 of 7 items passed, 661 s
+    PASS  crossings    25 of 25 items passed, 691 s
+    PASS  parasitics   3 of 3 items passed, 1007 s
+    PASS  electrical   19 of 19 items passed, 1008 s
+    PASS  slack        63 of 63 items passed, 1012 s
+    PASS  corners      14 of 14 items passed, 1012 s
+    PASS  power        6 of 6 items passed, 1308 s
+    PASS  routing      6 of 6 items passed, 1576 s
+    PASS  ir           2 of 2 items passed, 1637 s
+    PASS  drc          3 of 3 items passed, 2873 s
+
+frozen passed its five items: the base layers (every cell, fill included,
+with its master and place), the ports, the pins, the pin order and the
+outline of the base's routed DEF are kept. Its figures, cells_added among
+them, are written only at the run's end, which this record does not give;
+the ECO stage's own check counted 0 cells placed, moved, resized or added
+and 0 removed. equiv proved the variant against the synthesized netlist,
+and rtl, routing, drc, lvs, slack and electrical passed. The verdict line
+of this run is not recorded here.
+
+On the r09b variant (spare flops on the chains) the same configuration's
+run passed frozen (5 of 5, 274 s), drc, lvs, routing, slack and
+electrical; its equiv would have failed as the base's did (section 1.5),
+and it was stopped when r09c replaced r09b.
