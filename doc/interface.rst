@@ -331,6 +331,21 @@ The first eight descriptors sampled with k = 1 are 2, 5, 8, 11, 14, 17, 20 and
 22. Among descriptors 0 to 39, k = 2 samples 22, 23, 28, 29 and 35, and k = 3
 samples 22 and 28.
 
+From release 1.5, ``CONTROL.SYN_ONLY`` limits the samples to TCP SYN packets.
+While it is 1, a descriptor that the rule above selects is sampled only if bit 1
+of its tcp_flags (SYN, descriptor bit 369) is 1. The LFSR still steps once for
+every descriptor, so ``SYN_ONLY`` never moves the states S(n), and a selected
+descriptor without SYN is neither exported nor counted in ``SAMPLE_COUNT`` or
+``SAMPLE_DROP``. While ``SYN_ONLY`` is 0 the sampler behaves as in release 1.4.
+
+A write of ``CONTROL`` or ``SAMPLE`` applies to each descriptor by the time it
+leaves the ingress FIFO. Every descriptor that leaves it after the write's
+``reg_ack`` is sampled with the new values of ``SAMPLE_EN``, ``SYN_ONLY`` and
+``SHIFT``, and every descriptor that left it before the access started with the
+old ones. A descriptor that leaves it during the access may see the old or the
+new value of each field. A descriptor accepted at the descriptor port after the
+write's ``reg_ack`` therefore always sees the new values.
+
 Every descriptor updates its bucket, sampled or not. A sampled descriptor is
 also exported as a sample beat. Samples enter a 4-entry queue in order. A sample
 that finds the queue full is dropped and counted in ``SAMPLE_DROP``, and the
@@ -594,7 +609,7 @@ table below.
      - CONTROL
      - RW
      - 0
-     - [0] AGE_EN, [1] SAMPLE_EN
+     - [0] AGE_EN, [1] SAMPLE_EN, [2] SYN_ONLY (from release 1.5)
    * - 0x08
      - SAMPLE
      - RW
