@@ -25,11 +25,13 @@ kinds of line are given in the table below.
 
    * - Line
      - Meaning
-   * - ``cell NAME FUNCTION PIN=NET ...``
+   * - ``cell NAME FUNCTION PIN=NET ... [cluster=NN]``
      - A new cell of the function, on a free spare of that kind. NAME is the
        change's own name for it (letters, digits and ``_``), unique in the
        list, and kept in the report. A gate names every pin, inputs and
-       output. A flop names D and may name QN.
+       output. A flop names D and may name QN, SI and SE. ``cluster=NN``
+       takes the spare from that cluster, as for a repeater on a long
+       net.
    * - ``move INSTANCE/PIN NET``
      - A load pin of a cell of the base leaves its net for NET. This breaks
        the old net, which must keep a load, and joins NET.
@@ -55,9 +57,11 @@ A NET is written in one of the forms of the table below.
 Names are written as in the netlist, such as
 ``u_regs.rdata_reg[5]$_DFFE_PP_/D``. A spare flop's QN is open in the
 base, so ``QN=NAME`` gives the new net that it drives, and pins moved onto
-NAME join it. The flop's clock stays as it is, and its scan enable and scan
-input stay tied: the flop is not on a scan chain (Architecture, section
-11.3).
+NAME join it. The flop's clock stays as it is. Its scan input and enable
+stay tied unless the list names them: a flop that takes a register's place
+joins a chain with ``SI`` on the chain's net ahead of a scan flop, ``SE``
+on that flop's scan enable net, and a move of that flop's SI onto the new
+QN net (Architecture, section 12.4).
 
 2 Functions
 ===========
@@ -109,7 +113,8 @@ the syntax, the count of each function against the free spares of that
 kind, then every pin and net. A shortage stops it with a line that names
 the kind, the count asked and the count available. Each cell then goes to
 the free spare of its kind nearest, in Manhattan distance, to the centroid
-of the pins that its nets will have, and each spare is used once. Its
+of the pins that its nets will have, within its cluster if the list names
+one, and each spare is used once. Its
 inputs leave the tie net, its pins join the named nets and the moves are
 made. Only the nets that the change touched lose their wire and are routed
 again, globally and in detail. The stage fails on any router violation,
@@ -131,6 +136,14 @@ The change lists of the project are given in the table below.
      - Two spare inverters in series on the data input of the register
        behind ``reg_rdata[5]``, a clk_reg path with over 4.3 ns of slack at
        SS; the function is unchanged.
+   * - ``syn_only.eco``
+     - Release 1.5: the ``CONTROL.SYN_ONLY`` register on a spare core flop,
+       on a scan chain, its read-back, and the sampler gate with the SYN
+       flag repeated from the hash's H1 stage (Architecture, section 12).
+       Its RTL, model and bench change is ``syn_only.patch``.
    * - ``bad_kind.eco``
      - 100 ``maj`` cells, where the base holds one a cluster (62); the stage
        must stop on the count.
+   * - ``bad_cluster.eco``
+     - A repeater asked from cluster 99, which the base does not have; the
+       stage must stop before any edit.

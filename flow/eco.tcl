@@ -142,9 +142,17 @@ while {[gets $channel text] >= 0} {
                 continue
             }
             set pins {}
+            set cluster ""
             foreach word [lrange $words 3 end] {
                 if {![regexp {^([A-Za-z0-9_]+)=(\S+)$} $word -> pin net]} {
                     fault $number "'$word' is not PIN=NET"
+                    continue
+                }
+                if {$pin eq "cluster"} {
+                    if {![regexp {^\d\d$} $net]} {
+                        fault $number "cluster=$net is not a two-digit cluster number"
+                    }
+                    set cluster $net
                     continue
                 }
                 if {[dict exists $pins $pin]} {
@@ -155,7 +163,7 @@ while {[gets $channel text] >= 0} {
             if {[dict exists $cells $name]} {
                 fault $number "cell $name is named twice"
             }
-            dict set cells $name [dict create kind $kind pins $pins line $number]
+            dict set cells $name [dict create kind $kind pins $pins line $number cluster $cluster]
         }
         move {
             if {[llength $words] != 3 || ![regexp {^(.+)/([^/]+)$} [lindex $words 1] -> inst_name pin]} {
@@ -234,8 +242,8 @@ dict for {name cell} $cells {
     set resolved {}
     if {$kind in $flop_kinds} {
         dict for {pin token} [dict get $cell pins] {
-            if {$pin ni {D QN}} {
-                fault $line "a spare flop takes D and QN only ($pin is on its clock or scan net)"
+            if {$pin ni {D QN SI SE}} {
+                fault $line "a spare flop takes D, QN, SI and SE only ($pin is on its clock net)"
                 continue
             }
             set net [resolve_net $token $line]
@@ -454,15 +462,22 @@ while {[llength $waiting] > 0} {
         set centre_x [expr {$sum_x / [llength $points]}]
         set centre_y [expr {$sum_y / [llength $points]}]
         set kind [dict get $cell kind]
+        set cluster [dict get $cell cluster]
         set best ""
         set best_distance 0
         foreach spare [dict get $free_spares $kind] {
+            if {$cluster ne "" && ![string match spare_${cluster}_* [$spare getName]]} {
+                continue
+            }
             lassign [inst_centre $spare] x y
             set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
             if {$best eq "" || $distance < $best_distance} {
                 set best $spare
                 set best_distance $distance
             }
+        }
+        if {$best eq ""} {
+            error "eco: no free spare $kind in cluster $cluster for cell $name, nothing edited"
         }
         dict set free_spares $kind [lsearch -all -inline -not -exact [dict get $free_spares $kind] $best]
         dict set mapping $name $best
