@@ -1172,3 +1172,185 @@ have. A separate sign-off configuration holds the same limits and settings,
 and compares the ECO's layout with the base's: cells in the same places and
 unchanged base layers, ports, pins, pin order and outline. The integration
 notes give the commands.
+
+12 Release 1.5: SYN_ONLY as a metal-only ECO
+============================================
+
+Release 1.5 adds ``CONTROL.SYN_ONLY`` (bit 2, RW, reset 0). While it is 1, a
+descriptor that the sampler selects is sampled only if its SYN flag
+(tcp_flags bit 1, descriptor bit 369) is set, so a SYN flood can be watched
+at line rate without filling the export bus with samples. The change is
+made on the release 1.4 base in the metal layers alone, with the spare cells
+of section 11. The committed RTL, bench and model stay those of release 1.4,
+so that make rebuilds the base. The release 1.5 RTL, model and bench are a
+patch that make applies to a copy, and the ECO is a change list on the base's
+routed database.
+
+12.1 RTL change
+---------------
+
+Two units change. The register block gains ``syn_only_reg`` beside
+``sample_en_reg``. It takes ``held_wdata[2]`` on a CONTROL write, returns to
+0 on the core reset in the same synchronous branch as the other
+configuration registers, and is read back as CONTROL bit 2. The hash unit
+gains the input ``syn_only`` and gates its H2 sample bit:
+
+.. code-block:: verilog
+
+   h2_sample <= h1_sample & (~syn_only | h1_desc[369]);
+
+The LFSR and ``h1_sample`` are unchanged, so the LFSR steps for every
+descriptor and ``SAMPLE_EN`` and ``SHIFT`` act as before. Everything behind
+``h2_sample`` (the dispatch's sample valid, the sample queue and its
+counters) sees only the gated bit, so ``SAMPLE_COUNT`` and ``SAMPLE_DROP``
+count only what is still sampled. ``SAMPLE_EN`` is read one stage earlier
+than ``SYN_ONLY`` (the H1 input against the H2 input). Both stages lie
+inside the window that the specification leaves open for a write during
+traffic (Boatbill-FTU Interface Specification, section 5), since a write
+reaches the core at least two clk_reg cycles before its ``reg_ack``, the
+stages of the acknowledge synchronizer.
+
+The gate sits at H2 rather than H1 because the flag and the sample bit lie
+far apart in the layout. The sample bit's registers stand beside the
+register block at the south edge, and the descriptor's flag bits beside the
+ingress FIFO in the north-west corner, about 310 um away in a straight line
+and 345 um as routed. At H2 one leg runs
+that distance, from the flag, and the register and the gate stay beside the
+register block. At H1 the flag would come from the ingress FIFO's read
+multiplexer, with less of the cycle left.
+
+12.2 Logic on spare cells
+-------------------------
+
+The change list ``eco/syn_only.eco`` builds the new logic from 12 spare cells,
+given in the table below. The nets named are those of the release 1.4
+netlist. ``_063047_`` is the register block's CONTROL write select (a
+CONTROL write or the core reset, as ``age_en_reg`` and ``sample_en_reg``
+use it), ``_026234_`` is ``held_wdata[2]`` with the core reset off (as
+``SHIFT[2]`` and ``TIMEOUT[2]`` use it), ``_025950_`` and ``_025945_``
+together decode ``held_word`` as the CONTROL word, and ``_026163_`` is
+bit 2 of the read data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Function
+     - Spare
+     - Inputs
+     - Output
+   * - syn_hold
+     - nor2
+     - spare_07_nor2_0
+     - ``_063047_``, SYN_ONLY's QN
+     - hold term, 1 while no write or reset and SYN_ONLY is 1
+   * - syn_next
+     - ao22
+     - spare_07_ao22_0
+     - ``_063047_`` and ``_026234_``, hold term and tie-high
+     - the register's next state
+   * - syn_only
+     - sdfh_core
+     - spare_07_sdfh_core_1
+     - D from syn_next, SI and SE from the chain (section 12.4)
+     - QN, the inverse of SYN_ONLY
+   * - read_word_n
+     - nand2
+     - spare_07_nand2_2
+     - ``_025950_``, ``_025945_``
+     - 0 while ``held_word`` is CONTROL
+   * - read_syn
+     - nor2
+     - spare_07_nor2_1
+     - read_word_n, SYN_ONLY's QN
+     - SYN_ONLY on a CONTROL read
+   * - read_bit
+     - or2
+     - spare_07_or2_0
+     - ``_026163_``, read_syn
+     - new read data bit 2, to ``read_hold[2]``'s data multiplexer
+   * - flag_rep0 to flag_rep3
+     - buf
+     - spare_55_buf_0, spare_38_buf_0, spare_25_buf_0, spare_10_buf_0
+     - the data input of ``h2_desc[369]``, then each the one before
+     - the SYN flag, repeated every 40 to 110 um
+   * - syn_keep
+     - or2
+     - spare_07_or2_1
+     - SYN_ONLY's QN, the repeated flag
+     - 1 unless SYN_ONLY is set and SYN is not
+   * - syn_gate
+     - and2
+     - spare_07_and2_0
+     - ``h2_sample``'s old data input, syn_keep
+     - ``h2_sample``'s new data input
+
+Three load pins move: ``read_hold[2]``'s multiplexer (cell ``_106843_``,
+pin A1) leaves ``_026163_`` for the new read bit, ``h2_sample``'s D leaves
+its inverter's output for syn_gate, and ``sample_count[13]``'s SI leaves
+``sample_drop[13]``'s QN for SYN_ONLY's QN. No net of the base loses its
+last load. The repeaters are named to clusters in the change list, since
+the nearest-spare rule would otherwise put them beside one another.
+
+12.3 Reset of the new register
+------------------------------
+
+The spare flop is an SDFHx1 and has no reset pin. Its reset value comes
+through its data input, like every configuration register of the register
+block: the CONTROL write select is 1 during the core reset and the data term
+``_026234_`` is then 0, so the flop takes 0 on the first core edge of the
+reset. The core reset holds for 16 core edges after its pin rises, with the
+clock running (Interface Specification, section 12), so the flop is 0 long
+before the reset ends. In the four-state simulation the flop is X from
+power-up to the first core edge of the reset and 0 from then on; its QN
+reaches only the sampler gate, the read-back, its own hold term and the scan
+input of ``sample_count[13]``, none of which reaches an output until the reset
+has ended.
+
+12.4 Scan
+---------
+
+Full scan takes the new flop onto a chain in metal. It joins the chain of
+``sample_drop[13]`` and ``sample_count[13]``, which lie 1 um away on the
+same clock leaf (``clknet_leaf_14``) as the spare: SI takes
+``sample_drop[13]``'s QN, SE the scan enable net of ``sample_count[13]``
+(``net7658``), and ``sample_count[13]``'s SI moves to the spare's QN. The
+chain (chain 8) grows from 497 to 498 flops and keeps its scan input and
+output ports. It becomes the only longest chain, so a pattern set of release
+1.4 needs one more shift cycle for each load. Since
+the three flops share a leaf, the shift hold of the two new hops rests on
+no skew. The scan shift simulation traces chains through QN, so the extra
+inversion of a hop needs no change in the patterns.
+
+12.5 Timing
+-----------
+
+Every new path ends at a core register and is timed in one core cycle. The
+paths from the register port's held request (``held_word``, ``held_we`` and
+``held_wdata``, clk_reg registers) into the new register's data and the
+read-back fall under the existing maximum delay of one core period from
+those registers, with hold false, as the other configuration registers' do:
+the held fields stand still from the request toggle until the acknowledge,
+and the write is taken at least two core edges after the toggle has passed
+its synchronizer. No new exception is written. The budget at SS in fast mode (740.7 ps, less 25 ps of
+uncertainty) is tightest on the read-back, where the register read
+multiplexer already takes most of the cycle and read_bit adds one OR gate
+ahead of ``read_hold[2]``. The flag leg runs about 310 um through four
+BUFx4f repeaters, whose segments of 10 to 110 um keep every slew under
+130 ps. The new register's data path adds a NOR and an AO22 behind the
+CONTROL write select, as ``sample_en_reg``'s path does. Hold rests on the
+spare flop sharing its leaf with the register block's flops. The ECO
+layout's figures are in run record r10.
+
+12.6 Equivalence
+----------------
+
+The sign-off equivalence check compares the ECO layout's netlist with the
+netlist that synthesis makes from the patched copy. The spare flop keeps its
+spare's name, so it meets ``u_regs.syn_only_reg`` under another name; the
+check takes renamed registers without a setting, and it proves the spare's
+next state with the other registers'. The next state is compared with
+``scan_en`` at 0 (the ``[[inserted]]`` entry), so the flop's place on the
+chain plays no part in it. Layout r09b left the next states of 74 spare
+flops on the chains undecided; those flops had no counterpart in the
+synthesized netlist, and the used flop has one.

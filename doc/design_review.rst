@@ -15,7 +15,11 @@ electrical check on release 1.1. Row L3 was found by reading the power report
 of release 1.2 against the macro's timing view, and row L4 by tracing the
 paths behind the hand-off check's one failing port in release 1.2. Row L5 was
 found by reading the released base ahead of tape-out for what a late
-functional change would take. No requirement was eased. The findings are listed in the table below
+functional change would take. Row L6 is the release 1.5 change, made as a
+metal-only ECO; its plan (Architecture, section 12) was reviewed once before
+the patch by a reviewer who had no part in it, hunting faults in ordinary
+operation, at limits and mode changes, and against the timing budget, and
+rows L6a to L6f are that review's findings. No requirement was eased. The findings are listed in the table below
 with their fixes and the test or run that covers each.
 
 .. list-table::
@@ -251,6 +255,78 @@ with their fixes and the test or run that covers each.
      - Run record r09 (the spares' measurement, the layouts and a trial ECO
        through the ECO sign-off configuration); the sign-off runs of release
        1.4.
+   * - L6
+     - Users of the block watch SYN floods at line rate, and with sampling on
+       the samples of all other packets fill the export bus. The release 1.4
+       base has no way to sample SYN packets alone, and its layers are fixed.
+     - medium
+     - ``CONTROL.SYN_ONLY`` gates the H2 sample bit with the descriptor's SYN
+       flag, built from 12 spare cells in the metal layers alone, the new
+       register on a spare core flop that joins a scan chain (Architecture,
+       section 12).
+     - Run record r10 (the ECO layout, its own checks and its whole sign-off
+       run); the patched bench's SYN_ONLY phases and the ECO's mutants.
+   * - L6a
+     - The scan shift simulation's chain tracing meets the used spare flop on
+       chain 8 while its count of scan flops skips every ``spare_*`` name, so
+       it would report one flop too many on the chain and fail; and make
+       signoff ran the scan shift on the base only, so the new hops would
+       not be shifted.
+     - medium
+     - The own scripts count a spare flop in use (its D off the tie net) as a
+       register, and the ECO's own checks run the scan shift, switching and
+       four-state simulations on the ECO layout. Chain 8 grows to 498 flops
+       (Architecture, section 12.4).
+     - The ECO's scan shift simulation (run record r10).
+   * - L6b
+     - The ECO configuration took the release 1.4 netlist as its reference,
+       so equiv would compare the release 1.5 layout with release 1.4 and
+       fail at ``read_hold[2]`` and ``h2_sample``, and the bench run would be
+       the release 1.4 bench.
+     - medium
+     - The patch ``eco/syn_only.patch`` is applied to a copy, the copy is
+       synthesized, and the ECO configuration takes the copy's design, bench
+       and netlist.
+     - equiv and rtl of the ECO's sign-off run (run record r10).
+   * - L6c
+     - The plan said that every new path is timed in one core cycle with no
+       exception, but the paths from the held request fields (clk_reg
+       registers) into the new register and the read-back fall under the
+       existing maximum delay from those registers, with hold false.
+     - low
+     - The plan states it, with the reason: the held fields stand still from
+       the request toggle to the acknowledge. No new exception is written.
+     - The ECO's timing (run record r10); the register accesses of the bench.
+   * - L6d
+     - A driver of release 1.4 that wrote 1 to CONTROL bits that no field
+       named was within the specification, and on release 1.5 its samples
+       would be cut to SYN packets. The ID register does not tell the two
+       releases apart.
+     - low
+     - The specification asks software to write 0 to unnamed bits and gives
+       the read-back of ``SYN_ONLY`` as the way to find it (Interface
+       Specification, section 10). The ID stays, since a new ID would cost
+       spares and change no function.
+     - The bench's CONTROL read-back phase.
+   * - L6e
+     - The write window was stated by the ingress FIFO alone, which is no
+       port event, and allowed any mix of old and new values for each
+       descriptor; a verifier could not tell whether a field may switch back
+       and forth within the window.
+     - low
+     - Each field changes at one descriptor in processing order, and a port
+       bound is given: a descriptor whose beat was followed by 8 accepted
+       beats before ``reg_req`` rose sees the old values (Interface
+       Specification, section 5).
+     - The bench's write of SYN_ONLY during traffic.
+   * - L6f
+     - The plan's figures did not match the ECO report: 13 cells for the 12
+       mapped (the tie-high cell is shared), 310 um for the flag leg that
+       routes as about 345 um, and the new flop's scan load left out of the
+       reset argument.
+     - low
+     - Corrected in the plan.
+     - The ECO report (run record r10).
 
 2 Open items
 ============

@@ -343,8 +343,12 @@ leaves the ingress FIFO. Every descriptor that leaves it after the write's
 ``reg_ack`` is sampled with the new values of ``SAMPLE_EN``, ``SYN_ONLY`` and
 ``SHIFT``, and every descriptor that left it before the access started with the
 old ones. A descriptor that leaves it during the access may see the old or the
-new value of each field. A descriptor accepted at the descriptor port after the
-write's ``reg_ack`` therefore always sees the new values.
+new value of each field. Each field changes at one descriptor in processing
+order, so the descriptors before it see the old value and the descriptors from
+it on the new one. A descriptor accepted at the descriptor port after the
+write's ``reg_ack`` always sees the new values. Since the ingress FIFO holds 8
+beats, a descriptor whose beat was followed by 8 accepted beats before
+``reg_req`` rose always sees the old values.
 
 Every descriptor updates its bucket, sampled or not. A sampled descriptor is
 also exported as a sample beat. Samples enter a 4-entry queue in order. A sample
@@ -656,7 +660,10 @@ table below.
      - 0
      - samples dropped because the sample queue was full
 
-Bits that no field names read 0 and ignore writes. A write to a read-only
+Bits that no field names read 0 and ignore writes. Software writes them as 0,
+since a later release can give them a meaning, as release 1.5 did to
+``CONTROL`` bit 2. Software finds whether ``SYN_ONLY`` exists by writing it 1
+and reading it back. A write to a read-only
 register is ignored and acknowledged. An address that the map does not name
 reads 0, ignores writes and is acknowledged. ``STATUS.CLOCK`` is 1 while the
 core runs on pll_b, taken from the clock mux's state. ``STATUS.IDLE`` is defined
