@@ -146,5 +146,6 @@ help:
 	@echo "make handoff   hand-off views from the final layout"
 	@echo "make handoff-check  abstract and LEF checks of the views"
 	@echo "make eco ECO=NAME   metal-only ECO of eco/NAME.eco on the final layout"
+	@echo "make eco-picture ECO=NAME  layout picture of the ECO variant"
 
 .PHONY: help

@@ -585,30 +585,42 @@ proc source_of {net} {
     return [list none "" $inversions]
 }
 
-# Spare flops are off the chains, their scan input and enable tied in their
-# cluster, and the spare cell measurement checks them.
+# Free spare flops are off the chains, their scan input and enable tied in
+# their cluster, and the spare cell measurement checks them. A spare flop
+# whose D an ECO has moved off the tie nets is in use and scanned as a
+# register.
 set plain 0
 set spare_flops 0
 set scan_flops {}
+set used_spares {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[regexp {^DFFHQN} $master]} {
         incr plain
-    } elseif {[regexp {^SDFH} $master] && [string match spare_* [$inst getName]]} {
-        incr spare_flops
+    } elseif {[regexp {^SDFH} $master] && [regexp {^spare_(\d\d)_} [$inst getName] -> cluster]} {
+        set data [[$inst findITerm D] getNet]
+        if {$data ne "NULL" && [$data getName] in [list spare_${cluster}_lo spare_${cluster}_hi]} {
+            incr spare_flops
+        } else {
+            lappend scan_flops $inst
+            lappend used_spares $inst
+        }
     } elseif {[regexp {^SDFH} $master]} {
         lappend scan_flops $inst
     }
 }
 set enable_bad 0
+set enable_off {}
 foreach inst $scan_flops {
     lassign [source_of [[$inst findITerm SE] getNet]] kind name inversions
     if {$kind ne "port" || $name ne "scan_en" || $inversions % 2} {
         incr enable_bad
+        lappend enable_off $inst
     }
 }
+set in_use [expr {[llength $used_spares] ? ", [llength $used_spares] of them spare flops in use" : ""}]
 verdict scan.flops [expr {$plain == 0 && [llength $scan_flops] > 0}] \
-    "[llength $scan_flops] scan flops, $spare_flops spare flops aside, $plain plain DFFHQN left, flops by cell: $flops"
+    "[llength $scan_flops] scan flops$in_use, $spare_flops spare flops aside, $plain plain DFFHQN left, flops by cell: $flops"
 verdict scan.enable [expr {$enable_bad == 0}] "$enable_bad scan flops whose SE is not scan_en through buffers"
 
 # Each scan input starts a chain, each flop feeds at most one scan input
@@ -625,30 +637,50 @@ foreach inst $scan_flops {
         incr unstitched
     }
 }
+set chained [dict create]
+set reached 0
+set longest 0
+set forks 0
+foreach head $heads {
+    set length 0
+    set inst [lindex $head 1]
+    while {$inst ne "" && $length <= [llength $scan_flops]} {
+        incr length
+        dict set chained [$inst getName] 1
+        set followers [expr {[dict exists $next [$inst getName]] ? [dict get $next [$inst getName]] : {}}]
+        if {[llength $followers] > 1} {
+            incr forks
+        }
+        set inst [lindex $followers 0]
+    }
+    incr reached $length
+    set longest [expr {max($longest, $length)}]
+}
 if {$unstitched} {
     verdict scan.chains 0 "$unstitched of [llength $scan_flops] scan flops have no scan input yet"
 } else {
-    set reached 0
-    set longest 0
-    set forks 0
-    foreach head $heads {
-        set length 0
-        set inst [lindex $head 1]
-        while {$inst ne "" && $length <= [llength $scan_flops]} {
-            incr length
-            set followers [expr {[dict exists $next [$inst getName]] ? [dict get $next [$inst getName]] : {}}]
-            if {[llength $followers] > 1} {
-                incr forks
-            }
-            set inst [lindex $followers 0]
-        }
-        incr reached $length
-        set longest [expr {max($longest, $length)}]
-    }
     verdict scan.chains [expr {[llength $heads] <= $target(chains) && $longest <= $target(chain_length) \
         && $forks == 0 && $reached == [llength $scan_flops]}] \
         "[llength $heads] chains, longest $longest flops, $reached of [llength $scan_flops] flops reached, $forks forks"
 }
+
+# Spare flops in use, each on a chain with its SE on scan_en
+set spares_off {}
+foreach inst $used_spares {
+    set faults {}
+    if {![dict exists $chained [$inst getName]]} {
+        lappend faults "on no chain"
+    }
+    if {$inst in $enable_off} {
+        lappend faults "SE not on scan_en"
+    }
+    if {[llength $faults]} {
+        lappend spares_off "[$inst getName] [join $faults { and }]"
+    }
+}
+verdict scan.spares [expr {[llength $spares_off] == 0}] \
+    "[expr {[llength $used_spares] - [llength $spares_off]}] of [llength $used_spares] spare flops in use on a chain\
+    with SE on scan_en[join [linsert [lrange $spares_off 0 5] 0 {}] {, }]"
 
 # ----------------------------------------------------------------------------
 # Routing layers

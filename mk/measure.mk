@@ -74,12 +74,10 @@ $(MEASURE_WORK)/result_scan_en_hold_%.log: $(MEASURE_WORK)/parasitics.log
 MEASURE_LEFS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                 $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
 MEASURE_SPARES_BASE ?= $(LAYOUT_DEF)/3_place.def
-MEASURE_SPARES_USED ?=
 
 $(MEASURE_WORK)/result_spares.log: $(MEASURE_SPARES_BASE)
 	$(call measure_step,python3 $(MEASURE_SCRIPTS)/spares.py --sites flow/spare_sites.tsv \
-	    --base $(MEASURE_SPARES_BASE) $(if $(MEASURE_SPARES_USED),--used $(MEASURE_SPARES_USED)) \
-	    --json $(MEASURE_WORK)/spares.json $(MEASURE_DEF) $(MEASURE_LEFS))
+	    --base $(MEASURE_SPARES_BASE) --json $(MEASURE_WORK)/spares.json $(MEASURE_DEF) $(MEASURE_LEFS))
 
 # The spare measurement's own bad inputs, each of which must fail it
 measure-spares-selftest:

@@ -106,12 +106,29 @@ for {set index 0} {$index < $chain_count} {incr index} {
     lappend chains [list [llength $flops] $inverts $flops]
 }
 
+# Free spare flops are off the chains (architecture, spare cells and ECOs).
+# A spare flop whose D an ECO has moved off its cluster's tie nets is in use
+# and must be on a chain like any register.
 set scan_flops 0
-# Spare flops are off the chains (architecture, spare cells and ECOs).
+set unchained {}
 foreach cell [get_cells -quiet *] {
-    if {[string match SDFH* [get_property $cell ref_name]] && ![string match spare_* [get_full_name $cell]]} {
-        incr scan_flops
+    if {![string match SDFH* [get_property $cell ref_name]]} {
+        continue
     }
+    set name [get_full_name $cell]
+    if {[regexp {^spare_(\d\d)_} $name -> cluster]} {
+        set data [get_nets -quiet -of_objects [get_pins $name/D]]
+        if {$data ne "" && [get_full_name $data] in [list spare_${cluster}_lo spare_${cluster}_hi]} {
+            continue
+        }
+        if {![dict exists $chained $name]} {
+            lappend unchained $name
+        }
+    }
+    incr scan_flops
+}
+if {[llength $unchained]} {
+    fail "spare flops in use on no chain: [join $unchained {, }]"
 }
 
 # ----------------------------------------------------------------------------

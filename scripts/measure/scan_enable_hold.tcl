@@ -22,14 +22,22 @@ if {[llength $corners] != 1} {
 set corner [lindex $corners 0]
 set limit 0.0
 
+# Free spare flops have their scan enable tied (architecture, spare cells).
+# A spare flop whose D an ECO has moved off its cluster's tie nets is in use
+# and timed with the registers.
 set scan_flops 0
 set gates 0
 foreach cell [get_cells *] {
     set ref [get_property $cell ref_name]
-    if {[string match SDFH* $ref] && ![string match spare_* [get_full_name $cell]]} {
-        # Spare flops have their scan enable tied (architecture, spare cells)
+    set name [get_full_name $cell]
+    if {[string match SDFH* $ref] && [regexp {^spare_(\d\d)_} $name -> cluster]} {
+        set data [get_nets -quiet -of_objects [get_pins $name/D]]
+        if {$data eq "" || [get_full_name $data] ni [list spare_${cluster}_lo spare_${cluster}_hi]} {
+            incr scan_flops
+        }
+    } elseif {[string match SDFH* $ref]} {
         incr scan_flops
-    } elseif {[string match ICG* $ref] && ![string match u_clocking.* [get_full_name $cell]]} {
+    } elseif {[string match ICG* $ref] && ![string match u_clocking.* $name]} {
         # The clock muxes' leg gates take their enables from the mux flops
         incr gates
     }

@@ -3,8 +3,8 @@
 # spares.py  Spare cell clusters of a layout against their plan
 # ----------------------------------------------------------------------------
 
-# python3 scripts/measure/spares.py --sites flow/spare_sites.tsv [--used LIST]
-#     [--base DEF] [--json OUT] DEF LEF...
+# python3 scripts/measure/spares.py --sites flow/spare_sites.tsv [--base DEF]
+#     [--json OUT] DEF LEF...
 # python3 scripts/measure/spares.py --selftest --sites flow/spare_sites.tsv
 #     [--work DIR] [--jobs N] DEF LEF...
 #
@@ -13,6 +13,9 @@
 # is the measurement summary's. The exit code is 0 only when every check
 # passes. Whatever cannot be read or parsed, and a spare of no known kind,
 # ends the run with "ERROR spares:" and exit code 1.
+#
+# A spare is in use when an ECO has connected it: a flop whose D is off its
+# cluster's tie nets, a gate with an input off them or its output connected.
 #
 # With --selftest, DEF must be a layout with spares. Each bad case is built
 # from it in a temporary folder and must fail its check, which must pass on
@@ -66,6 +69,7 @@ TRACE_DEPTH = 64
 
 CLUSTER_CELLS = sum(count for _, _, count in GATES) + FLOPS + len(TIES)
 SPARE_NAME = re.compile(r"^spare_(\d\d)_(.+)$")
+TIE_NET = re.compile(r"^spare_(\d\d)_(lo|hi)$")
 FLOP_KIND = re.compile(r"^sdfh_(core|io|reg)_(\d+)$")
 GATE_KIND = re.compile(r"^(" + "|".join(kind for kind, _, _ in GATES) + r")_(\d+)$")
 MACRO_CLASSES = ("BLOCK", "PAD", "RING", "COVER")
@@ -444,13 +448,6 @@ def read_sites(path):
     return sites
 
 
-def read_used(path):
-    if not os.path.isfile(path):
-        error(f"missing file {path}")
-    with open(path) as handle:
-        return [line.strip() for line in handle if line.strip() and not line.lstrip().startswith("#")]
-
-
 def unescape(name):
     return name.replace("\\", "")
 
@@ -509,6 +506,31 @@ def planned_cells(cluster):
     for kind, master, _, _ in TIES:
         cells[f"spare_{cluster}_{kind}"] = master + VT
     return cells
+
+
+def tie_nets(cluster):
+    return {f"spare_{cluster}_lo", f"spare_{cluster}_hi"}
+
+
+def signal_pins(masters, spare, direction):
+    return [pin for pin, info in masters[spare["master"]]["pins"].items()
+            if info["use"] not in ("POWER", "GROUND") and info["direction"] == direction]
+
+
+def spare_in_use(layout, masters, spare):
+    ties = tie_nets(spare["cluster"])
+    if spare["tree"]:
+        return layout.pin_net.get((spare["name"], "D")) not in ties
+    if spare["kind"] in ("tielo", "tiehi"):
+        return False
+    for pin in signal_pins(masters, spare, "INPUT"):
+        if layout.pin_net.get((spare["name"], pin)) not in ties:
+            return True
+    for pin in signal_pins(masters, spare, "OUTPUT"):
+        net = layout.pin_net.get((spare["name"], pin))
+        if net is not None and len(layout.nets[net]) > 1:
+            return True
+    return False
 
 
 def driver_of(layout, masters, net):
@@ -590,7 +612,6 @@ def listing(items, limit=6):
 
 def measure(args):
     sites = read_sites(args.sites)
-    used = read_used(args.used) if args.used else []
     masters, lef_sites = read_lefs(args.lef)
     layout = read_def(args.def_file)
     base = read_def(args.base, with_nets=False) if args.base else None
@@ -791,32 +812,51 @@ def measure(args):
                ", ".join(f"{tree} {tree_count[tree]}" for tree in TREES) + " spare flops"
                + (f"; none on {', '.join(missing_trees)}" if missing_trees else ""))
 
-    # Free state
-    unknown_used = [name for name in used if name not in spares]
-    used_set = set(used) - set(unknown_used)
-    checks.add("used", not unknown_used,
-               f"{len(used_set)} spares in use, exempt from the free-state checks"
-               + (f": {listing(sorted(used_set))}" if used_set else "")
-               + (f"; not spares: {listing(unknown_used)}" if unknown_used else ""))
+    # Free state, and the connections of the spares in use
+    used = sorted(name for name, spare in spares.items() if spare_in_use(layout, masters, spare))
+    used_set = set(used)
 
-    def tie_nets(cluster):
-        return {f"spare_{cluster}_lo", f"spare_{cluster}_hi"}
+    def driven(net):
+        return bool(driver_of(layout, masters, net))
 
-    gate_problems, gates_checked = [], 0
+    def foreign_tie(net, cluster):
+        match = TIE_NET.match(net)
+        return match is not None and match.group(1) != cluster
+
+    # A gate in use takes every input from a driven net, the design's or its
+    # own cluster's ties, and drives a load alone; one whose inputs are all
+    # tied would drive a constant.
+    gate_problems, free_gates, used_gates = [], 0, 0
     for name, spare in sorted(spares.items()):
-        if spare["tree"] or spare["kind"] in ("tielo", "tiehi") or name in used_set:
+        if spare["tree"] or spare["kind"] in ("tielo", "tiehi"):
             continue
-        gates_checked += 1
-        for pin, info in masters[spare["master"]]["pins"].items():
-            if info["use"] in ("POWER", "GROUND"):
-                continue
+        if name not in used_set:
+            free_gates += 1
+            continue
+        used_gates += 1
+        cluster = spare["cluster"]
+        inputs = [(pin, layout.pin_net.get((name, pin))) for pin in signal_pins(masters, spare, "INPUT")]
+        for pin, net in inputs:
+            if net is None:
+                gate_problems.append(f"{name} {pin} floating")
+            elif foreign_tie(net, cluster):
+                gate_problems.append(f"{name} {pin} on {net}, a tie net of another cluster")
+            elif not driven(net):
+                gate_problems.append(f"{name} {pin} on {net}, which nothing drives")
+        if all(net in tie_nets(cluster) for _, net in inputs):
+            gate_problems.append(f"{name} has every input tied and drives a constant")
+        for pin in signal_pins(masters, spare, "OUTPUT"):
             net = layout.pin_net.get((name, pin))
-            if info["direction"] == "INPUT" and net not in tie_nets(spare["cluster"]):
-                gate_problems.append(f"{name} {pin} on {net or 'no net'}")
-            elif info["direction"] == "OUTPUT" and net is not None and len(layout.nets[net]) > 1:
-                gate_problems.append(f"{name} {pin} drives {net}")
+            if net is None or len(layout.nets[net]) < 2:
+                gate_problems.append(f"{name} {pin} open")
+                continue
+            others = [f"{unescape(i)} {p}" for i, p in driver_of(layout, masters, net) if (i, p) != (name, pin)]
+            if others:
+                gate_problems.append(f"{name} {pin} drives {net} with {listing(others, 2)}")
     checks.add("gate_ties", not gate_problems,
-               f"{gates_checked} free spare gates with every input on their cluster's tie nets and the output open"
+               f"{free_gates} free spare gates with every input on their cluster's tie nets and the output open"
+               + (f", {used_gates} in use" if used_gates else "")
+               + (" with every input driven and the output loaded" if used_gates and not gate_problems else "")
                + (f"; {listing(gate_problems, 4)}" if gate_problems else ""))
 
     tie_problems = []
@@ -835,21 +875,35 @@ def measure(args):
                f"{2 * len(clusters) - len(tie_problems)} of {2 * len(clusters)} tie cells drive their own tie net alone"
                if not tie_problems else listing(tie_problems, 4))
 
-    flop_problems, flops_checked = [], 0
+    # A flop in use takes its D from a driven net; its scan input and enable
+    # may join a chain, which the floorplan check follows.
+    flop_problems, used_problems, free_flops, used_flops = [], [], 0, 0
     for name in flops:
+        cluster = spares[name]["cluster"]
         if name in used_set:
+            used_flops += 1
+            net = layout.pin_net.get((name, "D"))
+            if net is None:
+                used_problems.append(f"{name} D floating")
+            elif foreign_tie(net, cluster):
+                used_problems.append(f"{name} D on {net}, a tie net of another cluster")
+            elif not driven(net):
+                used_problems.append(f"{name} D on {net}, which nothing drives")
             continue
-        flops_checked += 1
+        free_flops += 1
         # Off the scan chains: D, SE and SI tied, QN open
         for pin in ("D", "SE", "SI"):
             net = layout.pin_net.get((name, pin))
-            if net not in tie_nets(spares[name]["cluster"]):
+            if net not in tie_nets(cluster):
                 flop_problems.append(f"{name} {pin} on {net or 'no net'}")
         qn = layout.pin_net.get((name, "QN"))
         if qn and [p for p in layout.nets.get(qn, []) if p != (name, "QN")]:
             flop_problems.append(f"{name} QN drives {qn}")
+    flop_problems += used_problems
     checks.add("flop_ties", not flop_problems,
-               f"{flops_checked} free spare flops with D, SE and SI on their cluster's tie net and QN open"
+               f"{free_flops} free spare flops with D, SE and SI on their cluster's tie net and QN open"
+               + (f", {used_flops} in use" if used_flops else "")
+               + (" with D on a driven net" if used_flops and not used_problems else "")
                + (f"; {listing(flop_problems, 4)}" if flop_problems else ""))
 
     # Base layout
@@ -892,12 +946,15 @@ def measure(args):
         area = sum(size_of(masters, s["master"]) for s in chosen)
         plan_total = None if count is None else count * PLAN_CLUSTERS
         shown = master if kind == "total" else ", ".join(masters_found) or master
+        in_use_count = sum(1 for s in chosen if s["name"] in used_set)
         rows.append([kind, shown, "-" if count is None else count, "-" if plan_total is None else plan_total,
-                     len(chosen), min(per_cluster, default=0), max(per_cluster, default=0), f"{area:.3f}"])
+                     len(chosen), min(per_cluster, default=0), max(per_cluster, default=0), in_use_count,
+                     f"{area:.3f}"])
         kind_figures[kind] = {"masters": masters_found, "plan_per_cluster": count, "plan": plan_total,
                               "found": len(chosen), "per_cluster": dict(zip(sorted(clusters), per_cluster)),
-                              "area_um2": round(area, 4)}
-    print(table(["Kind", "Master", "Plan/cluster", "Plan", "Found", "Min/cluster", "Max/cluster", "Area um2"], rows))
+                              "used": in_use_count, "area_um2": round(area, 4)}
+    print(table(["Kind", "Master", "Plan/cluster", "Plan", "Found", "Min/cluster", "Max/cluster", "Used",
+                 "Area um2"], rows))
 
     share = 100.0 * spare_area / cell_area if cell_area else 0.0
     print()
@@ -930,8 +987,23 @@ def measure(args):
 
     print()
     print("Spare flops by clock tree: " + ", ".join(f"{tree} {tree_count[tree]}" for tree in TREES))
-    if used_set:
-        print("In use: " + " ".join(sorted(used_set)))
+
+    # Spares in use
+    used_pins = {}
+    for name in used:
+        spare = spares[name]
+        pins = [pin for pin, info in masters[spare["master"]]["pins"].items()
+                if info["use"] not in ("POWER", "GROUND") and pin != "CLK"]
+        used_pins[name] = {pin: layout.pin_net.get((name, pin)) for pin in pins}
+    print()
+    if used:
+        print(f"Spares in use: {len(used)}")
+        rows = [[name, spares[name]["kind"], spares[name]["cluster"],
+                 " ".join(f"{pin}={unescape(net or '-')}" for pin, net in used_pins[name].items())]
+                for name in used]
+        print(table(["Spare", "Kind", "Cluster", "Pins"], rows))
+    else:
+        print("Spares in use: none")
 
     figures.update({
         "checks": {name: ok for name, ok, _ in checks.results},
@@ -943,7 +1015,7 @@ def measure(args):
         "clock_muxes": mux,
         "clusters": {c: {"x": sites[c][0], "y": sites[c][1], "box": boxes.get(c), "cells": len(clusters[c]),
                          "region": regions[c]} for c in sorted(clusters)},
-        "regions": per_region, "trees": tree_count, "used": sorted(used_set),
+        "regions": per_region, "trees": tree_count, "used": used_pins,
     })
     if args.json:
         with open(args.json, "w") as handle:
@@ -1154,14 +1226,6 @@ def selftest_cases(state, args, work):
     edit.add_nets.append(f"    - spare_selftest_load ( spare_{first}_and2_0 Y ) ( spare_{first}_and2_1 A ) "
                          f"+ USE SIGNAL ;\n")
     case("gate_output_used", "gate_ties", edit)
-    used = os.path.join(work, "used.txt")
-    with open(used, "w") as handle:
-        handle.write(f"spare_{first}_and2_0\nspare_{first}_and2_1\n")
-    case("gate_output_listed_used", "gate_ties", edit, extra=["--used", used], expect="PASS")
-    stray = os.path.join(work, "stray.txt")
-    with open(stray, "w") as handle:
-        handle.write(f"spare_{first}_and2_0\nspare_{first}_and2_9\n")
-    case("used_not_a_spare", "used", extra=["--used", stray])
 
     edit = Edit()
     edit.drop_pins.add((f"spare_{first}_tiehi", "H"))
@@ -1171,6 +1235,57 @@ def selftest_cases(state, args, work):
     edit.drop_pins.add((flop, "D"))
     edit.add_pins[other_lo] = [(flop, "D")]
     case("flop_d_off_tie", "flop_ties", edit)
+
+    edit = Edit()
+    edit.drop_pins.add((flop, "SI"))
+    edit.add_pins[other_lo] = [(flop, "SI")]
+    case("free_flop_si_off_tie", "flop_ties", edit)
+
+    nand = f"spare_{first}_nand2_0"
+    edit = Edit()
+    edit.drop_pins.add((nand, "A"))
+    edit.add_nets.append(f"    - spare_selftest_q ( {flop} QN ) ( {nand} A ) + USE SIGNAL ;\n")
+    case("free_flop_qn_loaded", "flop_ties", edit)
+
+    # Spares in use: the flop's D on a register's output, its QN into a
+    # NAND2 of the cluster, and the NAND2 into the cluster's second flop
+    second_flop = sorted(s["name"] for s in clusters[first] if s["tree"])[1]
+    register = next(name for name in sorted(layout.components) if layout.components[name][0].startswith("SDFH")
+                    and not name.startswith("spare_") and layout.pin_net.get((name, "QN")))
+    register_net = layout.pin_net[(register, "QN")]
+
+    def used_edit(floating=False, undriven=False, open_output=False, second_driver=False, flop_field=None):
+        edit = Edit()
+        edit.drop_pins |= {(flop, "D"), (nand, "A")}
+        edit.add_pins[register_net] = [(flop, "D")]
+        edit.add_nets.append(f"    - spare_selftest_q ( {flop} QN ) ( {nand} A ) + USE SIGNAL ;\n")
+        if floating or undriven:
+            edit.drop_pins.add((nand, "B"))
+        if undriven:
+            edit.add_nets.append(f"    - spare_selftest_z ( {nand} B ) + USE SIGNAL ;\n")
+        if second_driver:
+            edit.add_pins[register_net].append((nand, "Y"))
+        elif not open_output:
+            edit.drop_pins.add((second_flop, "D"))
+            edit.add_nets.append(f"    - spare_selftest_y ( {nand} Y ) ( {second_flop} D ) + USE SIGNAL ;\n")
+        if flop_field:
+            edit.replace_components[flop] = set_field(*flop_field)
+        return edit
+
+    case("used_accepted", "flop_ties", used_edit(), extra=["--base", args.def_file], expect="PASS")
+    case("used_flop_moved", "base", used_edit(flop_field=("x", 5 * units)), extra=["--base", args.def_file])
+    case("used_flop_resized", "present", used_edit(flop_field=("master", "SDFHx2" + VT)))
+    edit = Edit()
+    edit.drop_pins.add((flop, "D"))
+    case("used_flop_d_floating", "flop_ties", edit)
+    edit = Edit()
+    edit.drop_pins.add((flop, "D"))
+    edit.add_nets.append(f"    - spare_selftest_z ( {flop} D ) + USE SIGNAL ;\n")
+    case("used_flop_d_undriven", "flop_ties", edit)
+    case("used_gate_input_floating", "gate_ties", used_edit(floating=True))
+    case("used_gate_input_undriven", "gate_ties", used_edit(undriven=True))
+    case("used_gate_output_open", "gate_ties", used_edit(open_output=True))
+    case("used_gate_second_driver", "gate_ties", used_edit(second_driver=True))
 
     # Clock trees
     wrong = [tree for tree in TREES if tree != spares[flop]["tree"] and tree in root_nets]
@@ -1286,7 +1401,7 @@ def selftest(args):
         quiet = open(os.devnull, "w")
         stdout, sys.stdout = sys.stdout, quiet
         try:
-            _, state = measure(argparse.Namespace(sites=args.sites, used=None, base=None, json=None,
+            _, state = measure(argparse.Namespace(sites=args.sites, base=None, json=None,
                                                   lef=args.lef, def_file=args.def_file))
         finally:
             sys.stdout = stdout
@@ -1308,7 +1423,8 @@ def selftest(args):
                 verdict, text = verdicts.get(check, ("none", "no line"))
                 seen = f"{verdict} {check}: {text}"
                 if spec["expect"] == "PASS":
-                    ok = verdict == "PASS"
+                    # Every other check must pass with it where the good layout passes them all.
+                    ok = verdict == "PASS" and (good_run.returncode != 0 or process.returncode == 0)
                 else:
                     ok = good.get(check, ("none",))[0] == "PASS" and verdict == "FAIL" and process.returncode == 1
                     if good.get(check, ("none",))[0] != "PASS":
@@ -1358,7 +1474,6 @@ def main():
     parser.add_argument("def_file", metavar="DEF")
     parser.add_argument("lef", metavar="LEF", nargs="+")
     parser.add_argument("--sites", required=True)
-    parser.add_argument("--used")
     parser.add_argument("--base")
     parser.add_argument("--json")
     parser.add_argument("--selftest", action="store_true")
