@@ -57,4 +57,16 @@ $(ECO_DIR)/spef/ftu.spef: $(ECO_DIR)/ftu.def $(BUILD)/stamps/eco_parasitics.sha
 eco: $(ECO_DIR)/ftu.odb $(ECO_DIR)/ftu.gds $(ECO_DIR)/spef/ftu.spef
 	@sed -n '/^Mapping/,/^ECO /p' $(ECO_DIR)/eco.rpt
 
-.PHONY: eco
+# Picture of the variant as the base's is drawn, with its spares in use
+# marked; make eco-picture ECO=NAME.
+$(ECO_DIR)/ftu.png: $(ECO_DIR)/ftu.def $(BUILD)/stamps/layout_picture.sha
+	rm -f $@
+	QT_QPA_PLATFORM=offscreen DEF=$< PNG=$@ WIDTH=360 \
+	    $(ECO_VIEWER) -gui -no_splash scripts/layout_picture.tcl > $(ECO_DIR)/picture.log 2>&1
+	@test -s $@ || { grep -h '^ERROR' $(ECO_DIR)/picture.log; echo "eco: no picture $@"; exit 1; }
+	@grep -h '^Picture:' $(ECO_DIR)/picture.log
+	@ls -l $@
+
+eco-picture: $(ECO_DIR)/ftu.png
+
+.PHONY: eco eco-picture

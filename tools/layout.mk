@@ -230,9 +230,13 @@ $(LAYOUT_FINAL)/ftu.gds: $(LAYOUT_FINAL)/ftu.def $(BUILD)/stamps/layout_stream.s
 	mv $(LAYOUT_FINAL)/partial.gds $@
 	@tail -1 $(LAYOUT_LOGS)/6_stream.log
 
+# The viewer exits with 0 whatever happens, so the picture itself is the verdict.
 $(LAYOUT_FINAL)/ftu.png: $(LAYOUT_FINAL)/ftu.def $(BUILD)/stamps/layout_picture.sha
+	rm -f $@
 	QT_QPA_PLATFORM=offscreen DEF=$< PNG=$@ WIDTH=360 \
 	    $(LAYOUT_VIEWER) -gui -no_splash scripts/layout_picture.tcl > $(LAYOUT_LOGS)/6_picture.log 2>&1
+	@test -s $@ || { grep -h '^ERROR' $(LAYOUT_LOGS)/6_picture.log; echo "final: no picture $@"; exit 1; }
+	@grep -h '^Picture:' $(LAYOUT_LOGS)/6_picture.log
 	@ls -l $@
 
 final: route $(LAYOUT_FINAL)/ftu.def $(LAYOUT_FINAL)/ftu.gds $(LAYOUT_FINAL)/ftu.png
@@ -271,6 +275,7 @@ layout-check:
 layout-picture:
 	QT_QPA_PLATFORM=offscreen DEF=$(LAYOUT_DEF)/3_place.def PNG=$(LAYOUT_WORK)/ftu_place.png WIDTH=480 \
 	    $(LAYOUT_VIEWER) -gui -no_splash scripts/layout_picture.tcl > $(LAYOUT_LOGS)/picture.log 2>&1
+	@test -s $(LAYOUT_WORK)/ftu_place.png || { grep -h '^ERROR' $(LAYOUT_LOGS)/picture.log; exit 1; }
 	@ls -l $(LAYOUT_WORK)/ftu_place.png
 
 layout-clean:
