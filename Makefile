@@ -25,7 +25,10 @@ $(BUILD)/stamps/%.sha: FORCE
 FORCE:
 .PHONY: FORCE
 
-RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+# DESIGN_JSON names another design description, such as that of an ECO's
+# patched copy, whose RTL the synthesis and reset targets then take.
+DESIGN_JSON ?= design.json
+RTL_FILES   := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 
 include tools/sim.mk
 include tools/synth.mk
@@ -34,6 +37,7 @@ include tools/eco.mk
 include tools/gatesim.mk
 include tools/handoff.mk
 include mk/measure.mk
+include mk/eco_variant.mk
 
 # ----------------------------------------------------------------------------
 # Landing checks
@@ -102,15 +106,22 @@ ci-routing:
 # Rebuilds what has changed, from synthesis to the GDS, then runs the flow
 # gate, the own measurements and netlist simulations, builds and checks the
 # hand-off views, and runs the sign-off command, whose rebuilt check holds
-# the committed views to the ones just built. Every step runs after a
-# failure too, and the last lines name each. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv.
+# the committed views to the ones just built. Each ECO of ECO_SIGNOFF then
+# gets its own sign-off on that base (make eco-signoff). Every step runs
+# after a failure too, and the last lines name each. SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv from the base's run alone.
 SIGNOFF_STEPS := $(BUILD)/signoff-steps
 SIGNOFF_OUT   := $(BUILD)/signoff/ftu
 SIGNOFF_FLAGS ?=
+ECO_SIGNOFF   ?= syn_only
 
-signoff_step = { $(2); } > $(SIGNOFF_STEPS)/$(1).log 2>&1; echo $$? > $(SIGNOFF_STEPS)/$(1).status; \
-               tail -25 $(SIGNOFF_STEPS)/$(1).log
+# One step in the folder given: its output goes to a log and the console,
+# its exit code to a status file.
+run_step     = { $(3); } > $(1)/$(2).log 2>&1; echo $$? > $(1)/$(2).status; tail -25 $(1)/$(2).log
+step_verdicts = for status in $(1)/*.status; do \
+                  printf '%-14s %s\n' $$(basename $$status .status) $$(test "$$(cat $$status)" = 0 && echo PASS || echo FAIL); \
+                done
+signoff_step = $(call run_step,$(SIGNOFF_STEPS),$(1),$(2))
 
 signoff:
 	@mkdir -p $(SIGNOFF_STEPS)
@@ -125,13 +136,54 @@ signoff:
 	@$(call signoff_step,handoff,$(MAKE) --no-print-directory handoff)
 	@$(call signoff_step,handoff-check,$(MAKE) --no-print-directory handoff-check)
 	@$(call signoff_step,signoff,signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT))
-	@for status in $(SIGNOFF_STEPS)/*.status; do \
-	   printf '%-14s %s\n' $$(basename $$status .status) $$(test "$$(cat $$status)" = 0 && echo PASS || echo FAIL); \
-	 done
+	@$(foreach eco,$(ECO_SIGNOFF),$(call signoff_step,eco-$(eco),$(MAKE) --no-print-directory eco-signoff ECO=$(eco));)
+	@$(call step_verdicts,$(SIGNOFF_STEPS))
 	@tail -1 $(SIGNOFF_STEPS)/signoff.log
+	@$(foreach eco,$(ECO_SIGNOFF),printf 'eco-%s: ' $(eco); tail -1 $(BUILD)/eco/$(eco)/steps/signoff.log 2>/dev/null || echo "no verdict";)
 	@! grep -L '^0$$' $(SIGNOFF_STEPS)/*.status | grep -q .
 
-.PHONY: signoff
+# ----------------------------------------------------------------------------
+# Sign-off of an ECO
+# ----------------------------------------------------------------------------
+
+# make eco-checks ECO=NAME builds the patched copy, its netlist and the
+# variant's layout, then runs on the variant the own measurements and
+# netlist simulations that make signoff runs on the base. An ECO keeps the
+# base's hand-off views, so none is built here. make eco-signoff ECO=NAME
+# adds the sign-off command on signoff/ftu_eco.toml.
+ECO_STEPS         := $(ECO_WORK)/steps
+ECO_CONFIG        := signoff/ftu_eco.toml
+ECO_OUT           := $(BUILD)/signoff/eco-$(ECO)
+ECO_SIGNOFF_FLAGS ?=
+
+eco_step = $(call run_step,$(ECO_STEPS),$(1),$(2))
+
+define eco_check_steps
+@mkdir -p $(ECO_STEPS)
+@rm -f $(ECO_STEPS)/*.status
+@$(call eco_step,source,$(MAKE) --no-print-directory eco-src)
+@$(call eco_step,synthesis,$(MAKE) --no-print-directory eco-synth)
+@$(call eco_step,layout,$(MAKE) --no-print-directory eco)
+@$(call eco_step,measurement,$(MAKE) --no-print-directory eco-measure)
+@$(call eco_step,switch-ss,$(MAKE) --no-print-directory gatesim-switch GATESIM_CORNER=ss $(ECO_GATESIM))
+@$(call eco_step,switch-ff,$(MAKE) --no-print-directory gatesim-switch GATESIM_CORNER=ff $(ECO_GATESIM))
+@$(call eco_step,scan-shift,$(MAKE) --no-print-directory gatesim-scan GATESIM_CORNER=ss $(ECO_GATESIM))
+@$(call eco_step,reset4,$(MAKE) --no-print-directory reset4 $(ECO_RESET4))
+endef
+
+eco-checks:
+	$(eco_check_steps)
+	@$(call step_verdicts,$(ECO_STEPS))
+	@! grep -L '^0$$' $(ECO_STEPS)/*.status | grep -q .
+
+eco-signoff:
+	$(eco_check_steps)
+	@$(call eco_step,signoff,signoff run $(ECO_CONFIG) -D eco=$(ECO) $(ECO_SIGNOFF_FLAGS) --out $(ECO_OUT))
+	@$(call step_verdicts,$(ECO_STEPS))
+	@tail -1 $(ECO_STEPS)/signoff.log
+	@! grep -L '^0$$' $(ECO_STEPS)/*.status | grep -q .
+
+.PHONY: signoff eco-checks eco-signoff
 
 # ----------------------------------------------------------------------------
 # Help
@@ -147,5 +199,10 @@ help:
 	@echo "make handoff-check  abstract and LEF checks of the views"
 	@echo "make eco ECO=NAME   metal-only ECO of eco/NAME.eco on the final layout"
 	@echo "make eco-picture ECO=NAME  layout picture of the ECO variant"
+	@echo "make eco-src ECO=NAME      copy of the sources with eco/NAME.patch applied"
+	@echo "make eco-synth ECO=NAME    synthesis of that copy"
+	@echo "make eco-sim ECO=NAME      testbench runs of that copy"
+	@echo "make eco-checks ECO=NAME   own measurements and netlist runs of the ECO"
+	@echo "make eco-signoff ECO=NAME  those and the ECO's sign-off"
 
 .PHONY: help

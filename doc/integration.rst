@@ -715,7 +715,7 @@ and load pins moved from one net to another. Then:
 .. code-block:: text
 
     make eco ECO=NAME THREADS=8
-    signoff run signoff/ftu_eco.toml -D eco=NAME --out build/signoff/eco-NAME
+    make eco-signoff ECO=NAME THREADS=8
 
 The first maps each new cell to the nearest free spare of its kind, takes
 its inputs off the tie net, makes the connections and reroutes the touched
@@ -724,11 +724,15 @@ leaves the database, DEF, netlist, GDS and SPEF in ``build/flow/eco/NAME``
 with the mapping in ``eco.rpt``. It stops before any edit on a change that
 asks for a kind or count of spares that the base does not have, and fails
 on any router violation or on any cell whose master or place differs from
-the base. The second judges the variant with the block's limits and
-settings and compares it with the base (``[frozen]``: base layers, ports,
-pins, pin order and outline kept). An ECO that changes the function sets
-``files.synth`` of that configuration to the netlist synthesized from the
-changed RTL. After a real ECO the hand-off views are built again from the
+the base. The second builds the ECO's own copy of the sources and its
+netlist, runs the block's own measurements and netlist simulations on the
+variant, and judges it with ``signoff run signoff/ftu_eco.toml -D eco=NAME``,
+which holds it to the block's limits and settings and compares it with the
+base (``[frozen]``: base layers, ports, pins, pin order and outline kept). An ECO
+that changes the function gives its RTL and test change as the patch
+``eco/NAME.patch``, which make applies to that copy, so the bench and the
+equivalence checks take the changed RTL (Boatbill-FTU change lists, section
+5). After a real ECO the hand-off views are built again from the
 variant, and the top takes the new views with the same LEF.
 
 The trial ECO of run record r09 (an inverter pair in a register read-back

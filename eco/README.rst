@@ -147,3 +147,60 @@ The change lists of the project are given in the table below.
    * - ``bad_cluster.eco``
      - A repeater asked from cluster 99, which the base does not have; the
        stage must stop before any edit.
+
+5 Changes of function
+=====================
+
+An ECO that changes the function also changes the RTL, and may change the
+reference model and the testbench. The frozen sources stay as they are, so
+that make still rebuilds the base, and the change is given as a patch
+``eco/NAME.patch`` beside the change list. The patch is applied with
+``patch -p1`` at the repository root and may touch only ``rtl/``,
+``model/``, ``tb/`` and ``design.json``.
+
+The targets of an ECO are given in the table below. Each takes
+``ECO=NAME``, and each later target runs the earlier ones it needs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make eco-src``
+     - ``build/eco/NAME/src/``, a copy of ``rtl/``, ``model/``, ``tb/`` and
+       ``design.json`` with the patch applied. The copy's ``design.json``
+       names the copy's files as seen from the repository root, and the
+       repository's own specification and flow settings. The target fails,
+       and leaves no copy, when a hunk of the patch does not apply without
+       fuzz or the patch touches another folder. It is redone only when the
+       content of the sources or of the patch changes.
+   * - ``make eco-synth``
+     - ``build/eco/NAME/synth/ftu.v``, the copy synthesized with the base's
+       script, constraints and settings. Without a patch the copy holds the
+       base's sources, so the base's ``build/synth/ftu.v`` is copied there
+       instead of being synthesized again.
+   * - ``make eco-sim``
+     - The copy's testbench runs in ``build/eco/NAME/sim/``, with the run
+       list and pass rule of ``make sim``.
+   * - ``make eco``
+     - The metal-only variant in ``build/flow/eco/NAME/`` (section 3).
+   * - ``make eco-checks``
+     - The three targets above, then on the variant the measurements
+       (``build/measure/eco-NAME/``), the clock switching simulation at SS
+       and FF and the scan shift simulation (``build/gatesim/eco-NAME/``),
+       and the four-state reset simulation on the copy's RTL and the variant's
+       netlist.
+       Each step leaves its log and status in ``build/eco/NAME/steps/``.
+   * - ``make eco-signoff``
+     - ``make eco-checks``, then ``signoff run signoff/ftu_eco.toml -D
+       eco=NAME --out build/signoff/eco-NAME``.
+
+The sign-off configuration ``signoff/ftu_eco.toml``
+reads the copy's ``design.json`` and netlist, so its bench, mutants and RTL
+comparison take the changed RTL and its equivalence check takes the changed
+RTL's netlist. It keeps the base's limits and settings and compares the
+variant with the base's routed layout (``[frozen]``). An ECO keeps the
+base's hand-off views, so none is built for it. ``make signoff`` runs
+``make eco-signoff`` for each ECO of ``ECO_SIGNOFF`` (``syn_only`` by
+default) after the base's steps, so that one run rebuilds and signs off the
+base and its ECOs.

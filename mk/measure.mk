@@ -9,7 +9,10 @@ MEASURE_OPENROAD ?= openroad
 MEASURE_THREADS  ?= 4
 MEASURE_JOBS     ?= 4
 
-MEASURE_WORK     := $(BUILD)/measure/$(basename $(notdir $(MEASURE_DEF)))
+# The work folder is named after the DEF unless MEASURE_NAME is given, as for
+# an ECO's variant (eco-NAME), whose DEF has the base's file name.
+MEASURE_NAME     ?= $(basename $(notdir $(MEASURE_DEF)))
+MEASURE_WORK     := $(BUILD)/measure/$(MEASURE_NAME)
 MEASURE_SCRIPTS  := scripts/measure
 
 MEASURE_MODES    := fast slow shift
@@ -20,7 +23,11 @@ MEASURE_CLOCK    := insertion insertion_match skew clock_slew pulse_shift
 MEASURE_LAYOUT   := vt_share utilization m7_reserve pins
 MEASURE_TIMING   := capture_hold scan_en_hold_ss scan_en_hold_ff
 MEASURE_SPARES   := spares
-MEASURE_RESULTS  := $(MEASURE_CLOCK) $(MEASURE_LAYOUT) $(MEASURE_TIMING) $(MEASURE_SPARES)
+
+# An ECO's variant also times its change, from the stage's report
+MEASURE_ECO_REPORT ?=
+MEASURE_ECO      := $(if $(MEASURE_ECO_REPORT),$(addprefix eco_paths_,$(MEASURE_MODES)))
+MEASURE_RESULTS  := $(MEASURE_CLOCK) $(MEASURE_LAYOUT) $(MEASURE_TIMING) $(MEASURE_SPARES) $(MEASURE_ECO)
 
 # Every step leaves its log and exit code and lets the others run, so that
 # the summary shows each result. A step that cannot read its input ends
@@ -69,6 +76,11 @@ $(MEASURE_WORK)/result_scan_en_hold_%.log: $(MEASURE_WORK)/parasitics.log
 	    MEASURE_CORNERS=$(if $(filter ss,$*),slow,fast) MEASURE_SPEF_DIR=$(MEASURE_WORK)/spef \
 	    $(MEASURE_RUN) $(MEASURE_SCRIPTS)/scan_enable_hold.tcl)
 
+# Timing, slew and load of the ECO's cells and nets, one mode a session
+$(MEASURE_WORK)/result_eco_paths_%.log: $(MEASURE_WORK)/parasitics.log
+	$(call measure_step,MEASURE_DEF=$(MEASURE_DEF) MEASURE_MODE=$* MEASURE_SPEF_DIR=$(MEASURE_WORK)/spef \
+	    MEASURE_ECO_REPORT=$(MEASURE_ECO_REPORT) $(MEASURE_RUN) $(MEASURE_SCRIPTS)/eco_paths.tcl)
+
 # Spare cells: count, area share, distance from the rows, regions, trees and
 # ties, and their places and cells against the placed layout
 MEASURE_LEFS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -95,8 +107,9 @@ measure:
 	@test -r $(MEASURE_DEF) || { echo "measure: cannot read $(MEASURE_DEF)"; exit 2; }
 	rm -rf $(MEASURE_WORK)
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j$(MEASURE_JOBS) \
-	    MEASURE_DEF=$(MEASURE_DEF) measure-run
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) MEASURE_DEF=$(MEASURE_DEF) measure-summary
+	    MEASURE_DEF=$(MEASURE_DEF) MEASURE_NAME=$(MEASURE_NAME) measure-run
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) MEASURE_DEF=$(MEASURE_DEF) \
+	    MEASURE_NAME=$(MEASURE_NAME) measure-summary
 
 measure-summary:
 	@echo "Measurements of $(MEASURE_DEF)"
@@ -110,15 +123,17 @@ measure-summary:
 	done; \
 	for result in $(MEASURE_RESULTS); do \
 	    log=$(MEASURE_WORK)/result_$$result.log; \
-	    line=$$(grep -h '^MEASURE ' $$log 2>/dev/null | head -1); \
-	    if [ -z "$$line" ]; then \
+	    if ! grep -q '^MEASURE ' $$log 2>/dev/null; then \
 	        failed=1; \
 	        printf '  %-22s %s\n' $$result "ERROR: $$(grep -h MEASURE-ERROR $$log 2>/dev/null | head -1)"; \
 	        continue; \
 	    fi; \
-	    set -- $$line; \
-	    printf '  %-22s %10s %-6s %-12s %s\n' $$2 $$3 $$4 $$5 $$6; \
-	    if [ "$$6" != PASS ] || [ "$$(cat $(MEASURE_WORK)/result_$$result.rc)" != 0 ]; then failed=1; fi; \
+	    while read -r line; do \
+	        set -- $$line; \
+	        printf '  %-22s %10s %-6s %-12s %s\n' $$2 $$3 $$4 $$5 $$6; \
+	        if [ "$$6" != PASS ]; then failed=1; fi; \
+	    done < <(grep -h '^MEASURE ' $$log); \
+	    if [ "$$(cat $(MEASURE_WORK)/result_$$result.rc)" != 0 ]; then failed=1; fi; \
 	done; \
 	if [ $$failed = 0 ]; then echo "MEASURE PASS"; else echo "MEASURE FAIL"; exit 1; fi
 

@@ -4,8 +4,8 @@
 # ----------------------------------------------------------------------------
 
 # Included by ftu.toml (the base layout) and ftu_eco.toml (a metal-only ECO
-# of it), each of which sets its own files. It is no configuration alone.
-design   = "design.json"
+# of it), each of which sets its own design description and files, since an
+# included file cannot override another. It is no configuration alone.
 patience = 3
 
 # ----------------------------------------------------------------------------

@@ -5,6 +5,7 @@
 # The modes, ports, allowed structure, crossings and the rest are in
 # ftu.settings.toml, which the ECO configuration ftu_eco.toml shares.
 include = ["signoff/ftu.limits.toml", "signoff/ftu.settings.toml"]
+design  = "design.json"
 
 [files]
 synth = "build/synth/ftu.v"

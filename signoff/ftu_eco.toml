@@ -2,21 +2,23 @@
 # ftu_eco.toml  Sign-off configuration of the metal-only ECO of ftu
 # ----------------------------------------------------------------------------
 
-# The trial change of eco/trial.eco on the final layout, with the locked
-# limits and the settings of the base (ftu.settings.toml). The synthesized
-# netlist stays the reference, as the trial leaves the function as it was;
-# an ECO that changes the function names the netlist synthesized from the
-# changed RTL instead.
+# A change of eco/NAME.eco on the final layout, with the locked limits and
+# the settings of the base (ftu.settings.toml). The design description, RTL,
+# bench and reference netlist are those of the ECO's own copy of the sources
+# (make eco-src and make eco-synth), with eco/NAME.patch applied where the
+# change alters the function. Without a patch the copy is the base's
+# sources and its netlist the base's.
 # The hand-off views are those of the base, so no view is rebuilt here.
 include = ["signoff/ftu.limits.toml", "signoff/ftu.settings.toml"]
+design  = "build/eco/$eco/src/design.json"
 
-# The change list's name: signoff run signoff/ftu_eco.toml -D eco=NAME
-# judges the variant that make eco ECO=NAME wrote.
+# The change's name: signoff run signoff/ftu_eco.toml -D eco=NAME judges
+# the variant that make eco-signoff ECO=NAME builds.
 [vars]
-eco = "trial"
+eco = "syn_only"
 
 [files]
-synth = "build/synth/ftu.v"
+synth = "build/eco/$eco/synth/ftu.v"
 def   = "build/flow/eco/$eco/ftu.def"
 gds   = "build/flow/eco/$eco/ftu.gds"
 
