@@ -21,13 +21,18 @@ GATESIM_CORNER  ?= ss
 
 GATESIM_DIR     := $(BUILD)/gatesim
 GATESIM_MODELS  := $(GATESIM_DIR)/asap7_cells.v
-GATESIM_SRAM    := tb/models/fakeram_256x128.v
+GATESIM_SRAM    ?= tb/models/fakeram_256x128.v
 GATESIM_POPPY   := $(GATESIM_SIM) sim --threads $(GATESIM_THREADS) --cache $(GATESIM_DIR)/cache \
                    --seed $(GATESIM_SEED)
 
 ifeq ($(filter $(GATESIM_CORNER),ss ff),)
 $(error GATESIM_CORNER is $(GATESIM_CORNER), not ss or ff)
 endif
+
+# A variant's runs and written netlists go to a folder of its own, named by
+# GATESIM_NAME (eco-NAME for an ECO), beside those of the base.
+GATESIM_NAME    ?=
+GATESIM_WORK    := $(GATESIM_DIR)$(if $(GATESIM_NAME),/$(GATESIM_NAME))
 
 # ----------------------------------------------------------------------------
 # Netlist and delays
@@ -52,7 +57,7 @@ $(error GATESIM_NETLIST is given without GATESIM_SDF)
 endif
 GATESIM_LABEL   := netlist $(GATESIM_NETLIST) with delays $(GATESIM_SDF) ($(GATESIM_CORNER))
 else
-GATESIM_WRITTEN := $(GATESIM_DIR)/$(GATESIM_STAGE)/$(GATESIM_CORNER)
+GATESIM_WRITTEN := $(GATESIM_WORK)/$(GATESIM_STAGE)/$(GATESIM_CORNER)
 GATESIM_NETLIST := $(GATESIM_WRITTEN)/ftu.v
 GATESIM_SDF     := $(GATESIM_WRITTEN)/ftu_$(GATESIM_CORNER).sdf
 GATESIM_LABEL    = $(shell cat $(GATESIM_WRITTEN)/ftu_$(GATESIM_CORNER).label 2>/dev/null)
@@ -95,7 +100,7 @@ gatesim_verdict = grep -E '^(SWITCH|MEASURE|INFO (netlist|design|scan_clk|captur
 # ----------------------------------------------------------------------------
 
 # The pulse widths need femtoseconds, which the generated cell models carry.
-SWITCH_RUN := $(GATESIM_DIR)/switch_$(GATESIM_CORNER)
+SWITCH_RUN := $(GATESIM_WORK)/switch_$(GATESIM_CORNER)
 
 gatesim-switch: $(GATESIM_MODELS) $(GATESIM_NETLIST) $(GATESIM_SDF)
 	@mkdir -p $(SWITCH_RUN)
@@ -114,7 +119,7 @@ gatesim-switch: $(GATESIM_MODELS) $(GATESIM_NETLIST) $(GATESIM_SDF)
 # ----------------------------------------------------------------------------
 
 # Shift runs at picosecond precision, which keeps it within minutes.
-SCAN_RUN := $(GATESIM_DIR)/scan_$(GATESIM_CORNER)
+SCAN_RUN := $(GATESIM_WORK)/scan_$(GATESIM_CORNER)
 
 gatesim-scan: $(GATESIM_MODELS) $(GATESIM_NETLIST) $(GATESIM_SDF)
 	@mkdir -p $(SCAN_RUN)
@@ -136,13 +141,14 @@ gatesim-scan: $(GATESIM_MODELS) $(GATESIM_NETLIST) $(GATESIM_SDF)
 
 # The RTL with the wrappers' cell models, then the synthesized netlist with
 # the kit's models and no delays, each from unknown register values.
-RESET4_RUN     := $(GATESIM_DIR)/reset4
+RESET4_RUN     := $(GATESIM_WORK)/reset4
 RESET4_RTL     ?= $(RTL_FILES)
+RESET4_CELLS   ?= tb/models/asap7_cells.v
 RESET4_NETLIST ?= $(BUILD)/synth/ftu.v
 
 reset4: $(GATESIM_MODELS) $(RESET4_NETLIST)
 	@mkdir -p $(RESET4_RUN)
-	@timeout $(GATESIM_TIMEOUT) $(GATESIM_POPPY) $(RESET4_RTL) tb/models/asap7_cells.v $(GATESIM_SRAM) \
+	@timeout $(GATESIM_TIMEOUT) $(GATESIM_POPPY) $(RESET4_RTL) $(RESET4_CELLS) $(GATESIM_SRAM) \
 	    sim/ftu_reset4_tb.sv --top ftu_reset4_tb --timescale 1ns/1ps +label="RTL" \
 	    +seed=$(GATESIM_SEED) > $(RESET4_RUN)/rtl.log 2>&1; \
 	code=$$?; $(call gatesim_verdict,$(RESET4_RUN)/rtl.log,four-state reset on the RTL)

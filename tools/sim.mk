@@ -6,12 +6,17 @@
 # Sources and settings
 # ----------------------------------------------------------------------------
 
+# SIM_ROOT names another folder that holds rtl/, model/ and tb/, such as an
+# ECO's patched copy; empty, the repository's own are used.
+SIM_ROOT       ?=
+SIM_FROM       := $(if $(SIM_ROOT),$(SIM_ROOT)/)
+
 SIM_DIR        := build/sim
-SIM_RTL        := $(sort $(wildcard rtl/*.v))
-SIM_CELLS      := $(sort $(wildcard tb/models/*.v))
-SIM_BENCH      := model/ftu_model.sv tb/ftu_tb.sv
-SIM_ENGINE     := model/ftu_model.sv tests/ftu_engine_wrap_tb.sv
-SIM_PROBES     := tb/ftu_mux_probe.sv
+SIM_RTL        := $(sort $(wildcard $(SIM_FROM)rtl/*.v))
+SIM_CELLS      := $(sort $(wildcard $(SIM_FROM)tb/models/*.v))
+SIM_BENCH      := $(SIM_FROM)model/ftu_model.sv $(SIM_FROM)tb/ftu_tb.sv
+SIM_ENGINE     := $(SIM_FROM)model/ftu_model.sv tests/ftu_engine_wrap_tb.sv
+SIM_PROBES     := $(SIM_FROM)tb/ftu_mux_probe.sv
 SIM_PERIOD_NS  := 0.7407
 SIM_THREADS    := 8
 SIM_SEED       := 1
