@@ -148,9 +148,10 @@ signoff:
 
 # make eco-checks ECO=NAME builds the patched copy, its netlist and the
 # variant's layout, then runs on the variant the own measurements and
-# netlist simulations that make signoff runs on the base. An ECO keeps the
-# base's hand-off views, so none is built here. make eco-signoff ECO=NAME
-# adds the sign-off command on signoff/ftu_eco.toml.
+# netlist simulations that make signoff runs on the base, and builds the
+# hand-off views from the variant in a build folder of their own, which the
+# ECO's rebuilt check holds the committed views to. make eco-signoff
+# ECO=NAME adds the sign-off command on signoff/ftu_eco.toml.
 ECO_STEPS         := $(ECO_WORK)/steps
 ECO_CONFIG        := signoff/ftu_eco.toml
 ECO_OUT           := $(BUILD)/signoff/eco-$(ECO)
@@ -164,6 +165,7 @@ define eco_check_steps
 @$(call eco_step,source,$(MAKE) --no-print-directory eco-src)
 @$(call eco_step,synthesis,$(MAKE) --no-print-directory eco-synth)
 @$(call eco_step,layout,$(MAKE) --no-print-directory eco)
+@$(call eco_step,views,$(MAKE) --no-print-directory handoff BUILD=$(ECO_WORK)/views HANDOFF_FINAL=$(ECO_DIR))
 @$(call eco_step,measurement,$(MAKE) --no-print-directory eco-measure)
 @$(call eco_step,switch-ss,$(MAKE) --no-print-directory gatesim-switch GATESIM_CORNER=ss $(ECO_GATESIM))
 @$(call eco_step,switch-ff,$(MAKE) --no-print-directory gatesim-switch GATESIM_CORNER=ff $(ECO_GATESIM))

@@ -199,8 +199,11 @@ The sign-off configuration ``signoff/ftu_eco.toml``
 reads the copy's ``design.json`` and netlist, so its bench, mutants and RTL
 comparison take the changed RTL and its equivalence check takes the changed
 RTL's netlist. It keeps the base's limits and settings and compares the
-variant with the base's routed layout (``[frozen]``). An ECO keeps the
-base's hand-off views, so none is built for it. ``make signoff`` runs
+variant with the base's routed layout (``[frozen]``). ``make eco-checks``
+also builds the hand-off views from the variant in
+``build/eco/NAME/views/handoff/``, and the configuration's rebuilt check
+holds the committed views to them, since a metal-only change moves no port
+and keeps its views. ``make signoff`` runs
 ``make eco-signoff`` for each ECO of ``ECO_SIGNOFF`` (``syn_only`` by
 default) after the base's steps, so that one run rebuilds and signs off the
 base and its ECOs.

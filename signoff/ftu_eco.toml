@@ -8,7 +8,6 @@
 # (make eco-src and make eco-synth), with eco/NAME.patch applied where the
 # change alters the function. Without a patch the copy is the base's
 # sources and its netlist the base's.
-# The hand-off views are those of the base, so no view is rebuilt here.
 include = ["signoff/ftu.limits.toml", "signoff/ftu.settings.toml"]
 design  = "build/eco/$eco/src/design.json"
 
@@ -50,3 +49,39 @@ max    = 0
 [[goal]]
 figure = "cells_resized"
 max    = 0
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# A metal-only change moves no port, so the committed views stay the
+# release's; make eco-checks builds them again from the variant, and they
+# must agree with the committed ones.
+
+[[rebuilt]]
+committed = "views/ftu.lef"
+built     = "build/eco/$eco/views/handoff/ftu.lef"
+
+[[rebuilt]]
+committed = "views/ftu_fast_ss.lib"
+built     = "build/eco/$eco/views/handoff/ftu_fast_ss.lib"
+
+[[rebuilt]]
+committed = "views/ftu_fast_ff.lib"
+built     = "build/eco/$eco/views/handoff/ftu_fast_ff.lib"
+
+[[rebuilt]]
+committed = "views/ftu_slow_ss.lib"
+built     = "build/eco/$eco/views/handoff/ftu_slow_ss.lib"
+
+[[rebuilt]]
+committed = "views/ftu_slow_ff.lib"
+built     = "build/eco/$eco/views/handoff/ftu_slow_ff.lib"
+
+[[rebuilt]]
+committed = "views/ftu_shift_ss.lib"
+built     = "build/eco/$eco/views/handoff/ftu_shift_ss.lib"
+
+[[rebuilt]]
+committed = "views/ftu_shift_ff.lib"
+built     = "build/eco/$eco/views/handoff/ftu_shift_ff.lib"
