@@ -165,6 +165,7 @@ define eco_check_steps
 @$(call eco_step,source,$(MAKE) --no-print-directory eco-src)
 @$(call eco_step,synthesis,$(MAKE) --no-print-directory eco-synth)
 @$(call eco_step,layout,$(MAKE) --no-print-directory eco)
+$(if $(ECO_MUTANTS),@$(call eco_step,mutants,$(MAKE) --no-print-directory eco-mutants))
 @$(call eco_step,views,$(MAKE) --no-print-directory handoff BUILD=$(ECO_WORK)/views HANDOFF_FINAL=$(ECO_DIR))
 @$(call eco_step,measurement,$(MAKE) --no-print-directory eco-measure)
 @$(call eco_step,switch-ss,$(MAKE) --no-print-directory gatesim-switch GATESIM_CORNER=ss $(ECO_GATESIM))

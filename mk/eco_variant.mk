@@ -68,6 +68,14 @@ endif
 eco-sim: eco-src
 	@$(MAKE) --no-print-directory sim SIM_ROOT=$(ECO_SOURCE) SIM_DIR=$(ECO_WORK)/sim
 
+# Mutants of the changed logic, each of which the copy's bench must catch,
+# and a null mutant that it must pass
+ECO_MUTANTS := $(wildcard eco/$(ECO)_mutants)
+
+eco-mutants: eco-src
+	@test -n "$(ECO_MUTANTS)" || { echo "eco-mutants: no folder eco/$(ECO)_mutants"; exit 2; }
+	scripts/eco_mutants.sh $(ECO_SOURCE) $(ECO_MUTANTS) $(ECO_WORK)/mutants
+
 # ----------------------------------------------------------------------------
 # Checks on the variant's layout
 # ----------------------------------------------------------------------------
@@ -84,4 +92,4 @@ ECO_RESET4  := $(ECO_GATESIM) DESIGN_JSON=$(ECO_SOURCE)/design.json RESET4_NETLI
 eco-measure:
 	@$(MAKE) --no-print-directory measure $(ECO_MEASURE)
 
-.PHONY: eco-src eco-synth eco-sim eco-measure
+.PHONY: eco-src eco-synth eco-sim eco-mutants eco-measure

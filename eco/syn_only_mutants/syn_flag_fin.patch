@@ -1,0 +1,12 @@
+# Deliberate test bug: SYN_ONLY tests tcp_flags bit 0 (descriptor bit 368) instead of SYN.
+--- a/rtl/ftu_hash.v
++++ b/rtl/ftu_hash.v
+@@ -164,7 +164,7 @@
+         // SYN_ONLY keeps a selected descriptor's sample only if its SYN
+         // flag (tcp_flags bit 1, descriptor bit 369) is set; the LFSR has
+         // stepped for it all the same.
+-        h2_sample <= h1_sample & (~syn_only | h1_desc[369]);
++        h2_sample <= h1_sample & (~syn_only | h1_desc[368]);
+         h2_desc   <= h1_desc;
+         h2_index  <= index_sum;
+         h2_sig    <= sig_sum;
