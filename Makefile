@@ -150,7 +150,7 @@ signoff:
 # variant's layout, then runs on the variant the own measurements and
 # netlist simulations that make signoff runs on the base, and builds the
 # hand-off views from the variant in a build folder of their own, which the
-# ECO's rebuilt check holds the committed views to. make eco-signoff
+# ECO's rebuilt check holds its committed views (views/NAME/) to. make eco-signoff
 # ECO=NAME adds the sign-off command on signoff/ftu_eco.toml.
 ECO_STEPS         := $(ECO_WORK)/steps
 ECO_CONFIG        := signoff/ftu_eco.toml

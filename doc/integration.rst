@@ -732,9 +732,10 @@ base (``[frozen]``: base layers, ports, pins, pin order and outline kept). An EC
 that changes the function gives its RTL and test change as the patch
 ``eco/NAME.patch``, which make applies to that copy, so the bench and the
 equivalence checks take the changed RTL (Boatbill-FTU change lists, section
-5). The hand-off views are built again from the variant, and the ECO's
-sign-off holds the committed views to them, so a top keeps the views and
-LEF of the release when the check passes.
+5). The hand-off views are built again from the variant. The LEF stays the
+base's, since no pin moves, and the ECO commits its own timing abstracts in
+``views/NAME/``, which the ECO's sign-off holds to the built ones; a top
+takes the new abstracts with the same LEF.
 
 The trial ECO of run record r09 (an inverter pair in a register read-back
 bit, function unchanged) took 70 s to the GDS and SPEF on 4 threads.

@@ -202,8 +202,9 @@ RTL's netlist. It keeps the base's limits and settings and compares the
 variant with the base's routed layout (``[frozen]``). ``make eco-checks``
 also builds the hand-off views from the variant in
 ``build/eco/NAME/views/handoff/``, and the configuration's rebuilt check
-holds the committed views to them, since a metal-only change moves no port
-and keeps its views. ``make signoff`` runs
+holds the committed views to them: the base's LEF, since a metal-only change
+moves no pin, and the ECO's own timing abstracts in ``views/NAME/``, since
+its new wires couple into port paths. ``make signoff`` runs
 ``make eco-signoff`` for each ECO of ``ECO_SIGNOFF`` (``syn_only`` by
 default) after the base's steps, so that one run rebuilds and signs off the
 base and its ECOs.

@@ -54,34 +54,33 @@ max    = 0
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# A metal-only change moves no port, so the committed views stay the
-# release's; make eco-checks builds them again from the variant, and they
-# must agree with the committed ones.
-
+# A metal-only change moves no pin, so the LEF stays the base's, but its
+# new wires couple into port paths and move the timing abstracts: each ECO
+# commits its own in views/NAME/, built by make eco-checks from the variant.
 [[rebuilt]]
 committed = "views/ftu.lef"
 built     = "build/eco/$eco/views/handoff/ftu.lef"
 
 [[rebuilt]]
-committed = "views/ftu_fast_ss.lib"
+committed = "views/$eco/ftu_fast_ss.lib"
 built     = "build/eco/$eco/views/handoff/ftu_fast_ss.lib"
 
 [[rebuilt]]
-committed = "views/ftu_fast_ff.lib"
+committed = "views/$eco/ftu_fast_ff.lib"
 built     = "build/eco/$eco/views/handoff/ftu_fast_ff.lib"
 
 [[rebuilt]]
-committed = "views/ftu_slow_ss.lib"
+committed = "views/$eco/ftu_slow_ss.lib"
 built     = "build/eco/$eco/views/handoff/ftu_slow_ss.lib"
 
 [[rebuilt]]
-committed = "views/ftu_slow_ff.lib"
+committed = "views/$eco/ftu_slow_ff.lib"
 built     = "build/eco/$eco/views/handoff/ftu_slow_ff.lib"
 
 [[rebuilt]]
-committed = "views/ftu_shift_ss.lib"
+committed = "views/$eco/ftu_shift_ss.lib"
 built     = "build/eco/$eco/views/handoff/ftu_shift_ss.lib"
 
 [[rebuilt]]
-committed = "views/ftu_shift_ff.lib"
+committed = "views/$eco/ftu_shift_ff.lib"
 built     = "build/eco/$eco/views/handoff/ftu_shift_ff.lib"
