@@ -52,7 +52,7 @@ CI_LOG         := $(BUILD)/ci
 ci:
 	@mkdir -p $(CI_LOG)
 	@rm -f $(CI_LOG)/*.status
-	-@$(MAKE) --no-print-directory -j3 ci-function ci-implementation ci-runs
+	-@$(MAKE) --no-print-directory -j4 ci-function ci-implementation ci-runs ci-eco
 	@passed=$$(grep -l '^0$$' $(CI_LOG)/*.status | wc -l); \
 	 failed=$$(grep -L '^0$$' $(CI_LOG)/*.status | wc -l); \
 	 for status in $(CI_LOG)/*.status; do \
@@ -65,10 +65,19 @@ ci:
 ci_step = { $(2); } > $(CI_LOG)/$(1).log 2>&1; echo $$? > $(CI_LOG)/$(1).status; \
           cat $(CI_LOG)/$(1).log
 
-CI_STEPS := 9
+CI_STEPS := 11
 
 ci-function:
 	@$(call ci_step,function,signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION) -j 4 --out $(BUILD)/signoff/ci-function)
+
+# The release 1.5 ECO's patched copy: its design description and bench as
+# the sign-off command runs them, and the mutants of its changed logic
+CI_ECO := syn_only
+
+ci-eco:
+	@$(call ci_step,eco-function,$(MAKE) --no-print-directory eco-src ECO=$(CI_ECO) && \
+	    signoff run signoff/ftu_eco.toml -D eco=$(CI_ECO) --only design,bench -j 2 --out $(BUILD)/signoff/ci-eco-function)
+	@$(call ci_step,eco-mutants,$(MAKE) --no-print-directory eco-mutants ECO=$(CI_ECO))
 
 # Every run of the testbench, with the clock mux probe that the sign-off
 # command's bench may not use (the changed-back select of clock_bounce)
@@ -97,7 +106,7 @@ ci-routing:
 	@$(call ci_step,equivalence-final,$(MAKE) --no-print-directory equivalence \
 	    EQ_NETLIST=$(LAYOUT_FINAL)/ftu.v EQ_DIR=$(BUILD)/eqfinal)
 
-.PHONY: ci ci-function ci-implementation ci-runs ci-early ci-routing
+.PHONY: ci ci-function ci-implementation ci-runs ci-eco ci-early ci-routing
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -167,6 +176,7 @@ define eco_check_steps
 @$(call eco_step,layout,$(MAKE) --no-print-directory eco)
 $(if $(ECO_MUTANTS),@$(call eco_step,mutants,$(MAKE) --no-print-directory eco-mutants))
 @$(call eco_step,views,$(MAKE) --no-print-directory handoff BUILD=$(ECO_WORK)/views HANDOFF_FINAL=$(ECO_DIR))
+@$(call eco_step,views-check,$(MAKE) --no-print-directory handoff-check BUILD=$(ECO_WORK)/views HANDOFF_FINAL=$(ECO_DIR))
 @$(call eco_step,measurement,$(MAKE) --no-print-directory eco-measure)
 @$(call eco_step,switch-ss,$(MAKE) --no-print-directory gatesim-switch GATESIM_CORNER=ss $(ECO_GATESIM))
 @$(call eco_step,switch-ff,$(MAKE) --no-print-directory gatesim-switch GATESIM_CORNER=ff $(ECO_GATESIM))
