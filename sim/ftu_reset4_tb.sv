@@ -371,8 +371,18 @@ module ftu_reset4_tb;
     #(REG_RESET - CORE_RESET);
     watch_reg = 1'b1;
 
-    // Traffic once the buckets are cleared
+    // CONTROL after reset: every bit known and 0, the configuration
+    // registers without a reset pin among them
     wait_ready();
+    reg_access(1'b0, ADDR_CONTROL, 32'h0, value);
+    $display("MEASURE reset4_control_unknown %0d bits 0 %s", $countbits(value, 1'bx, 1'bz),
+             $isunknown(value) ? "FAIL" : "PASS");
+    if ($isunknown(value) || value != 32'h0) begin
+      $display("BENCH FAIL: CONTROL reads %h after reset", value);
+      failures++;
+    end
+
+    // Traffic once the buckets are cleared
     reg_access(1'b1, ADDR_CONTROL, 32'h3, value);
     traffic(TRAFFIC, 1'b1);
 
