@@ -72,11 +72,12 @@ ci-function:
 
 # The release 1.5 ECO's patched copy: its design description and bench as
 # the sign-off command runs them, and the mutants of its changed logic
-CI_ECO := syn_only
+CI_ECO          := syn_only
+CI_ECO_FUNCTION := design,bench
 
 ci-eco:
 	@$(call ci_step,eco-function,$(MAKE) --no-print-directory eco-src ECO=$(CI_ECO) && \
-	    signoff run signoff/ftu_eco.toml -D eco=$(CI_ECO) --only design,bench -j 2 --out $(BUILD)/signoff/ci-eco-function)
+	    signoff run signoff/ftu_eco.toml -D eco=$(CI_ECO) --only $(CI_ECO_FUNCTION) -j 2 --out $(BUILD)/signoff/ci-eco-function)
 	@$(call ci_step,eco-mutants,$(MAKE) --no-print-directory eco-mutants ECO=$(CI_ECO))
 
 # Every run of the testbench, with the clock mux probe that the sign-off
