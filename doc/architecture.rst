@@ -1301,9 +1301,11 @@ block: the CONTROL write select is 1 during the core reset and the data term
 ``_026234_`` is then 0, so the flop takes 0 on the first core edge of the
 reset. The core reset holds for 16 core edges after its pin rises, with the
 clock running (Interface Specification, section 12), so the flop is 0 long
-before the reset ends. In the four-state simulation the flop is X from
-power-up to the first core edge of the reset and 0 from then on; its QN
-reaches only the sampler gate, the read-back, its own hold term and the scan
+before the reset ends. The four-state reset simulation reads CONTROL after
+the reset and finds every bit known and 0, on the patched RTL and on the
+ECO layout's netlist (run record r10); with the reset branch taken out of
+the RTL it finds bit 2 unknown. Until the first core edge of the reset the
+flop is unknown, and its QN reaches only the sampler gate, the read-back, its own hold term and the scan
 input of ``sample_count[13]``, none of which reaches an output until the reset
 has ended.
 
@@ -1311,8 +1313,8 @@ has ended.
 ---------
 
 Full scan takes the new flop onto a chain in metal. It joins the chain of
-``sample_drop[13]`` and ``sample_count[13]``, which lie 1 um away on the
-same clock leaf (``clknet_leaf_14``) as the spare: SI takes
+``sample_drop[13]`` and ``sample_count[13]``, which lie within 3 um of the
+spare on its clock leaf (``clknet_leaf_14``): SI takes
 ``sample_drop[13]``'s QN, SE the scan enable net of ``sample_count[13]``
 (``net7658``), and ``sample_count[13]``'s SI moves to the spare's QN. The
 chain (chain 8) grows from 497 to 498 flops and keeps its scan input and
@@ -1332,10 +1334,12 @@ read-back fall under the existing maximum delay of one core period from
 those registers, with hold false, as the other configuration registers' do:
 the held fields stand still from the request toggle until the acknowledge,
 and the write is taken at least two core edges after the toggle has passed
-its synchronizer. No new exception is written. The budget at SS in fast mode (740.7 ps, less 25 ps of
-uncertainty) is tightest on the read-back, where the register read
-multiplexer already takes most of the cycle and read_bit adds one OR gate
-ahead of ``read_hold[2]``. The flag leg runs about 310 um through four
+its synchronizer. No new exception is written.
+
+The budget at SS in fast mode (740.7 ps, less 25 ps of uncertainty) is
+tightest on the read-back, where the register read multiplexer already
+takes most of the cycle and read_bit adds one OR gate ahead of
+``read_hold[2]``. The flag leg runs about 345 um of wire through four
 BUFx4f repeaters, whose segments of 10 to 110 um keep every slew under
 130 ps. The new register's data path adds a NOR and an AO22 behind the
 CONTROL write select, as ``sample_en_reg``'s path does. Hold rests on the

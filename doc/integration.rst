@@ -12,14 +12,15 @@ M7, leaves a third of the M7 tracks to the chip, and carries its supply on M8
 and M9. It is timed in three modes (fast, slow and shift) at the SS and FF
 corners on one routed database.
 
-These notes describe release 1.4 (commit ab3d33a), whose layout is that of
-run record r09 (r09c). Against release 1.3 it holds 62 clusters of spare
-cells, placed and fixed in every region of the floorplan, and a scripted
-metal-only ECO stage that maps a change list onto them (section 12). Its
-function, ports, pins, outline and LEF are those of release 1.3; the
-Liberty views are rebuilt from the new layout. Its sign-off verdicts are
-given in the README and run record full7. The views below are those of this
-layout.
+These notes describe release 1.5 (commit 58a3d4c), the metal-only ECO ``syn_only`` on the
+base of release 1.4 (commit f6f9ffe, layout r09c), which adds
+``CONTROL.SYN_ONLY`` (Interface Specification, sections 5 and 10). Its ports,
+pins, outline and LEF are those of release 1.4, its timing abstracts are its
+own (``views/syn_only/``), and chain 8 holds one flop more (section 13). The
+base holds 62 clusters of spare cells and the scripted metal-only ECO stage
+that made the change (section 12). The sign-off verdicts are given in the
+README and run records full7 (the base) and r10 (the ECO). The views below
+are those of the base; section 13 gives what the ECO changes.
 
 2 Views
 =======
@@ -751,3 +752,35 @@ the block's figures for its own tester, whose input delay counts from the
 registers' mean clock arrival. A top times ``scan_en`` from the shift
 abstracts' arcs instead, which give 223.4 ps at SS and 50.2 ps at FF from
 the block's ``scan_clk`` pin (section 2.3).
+
+13 Release 1.5
+==============
+
+Release 1.5 is the ECO ``syn_only`` on the release 1.4 base (Architecture,
+section 12). A top takes it as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.5
+   * - Function
+     - ``CONTROL`` bit 2 ``SYN_ONLY``, RW, reset 0; software that writes 0 to
+       unnamed bits sees release 1.4's behaviour
+   * - LEF, pins, outline
+     - those of release 1.4 (``views/ftu.lef``), byte for byte
+   * - Timing abstracts
+     - ``views/syn_only/ftu_MODE_CORNER.lib``, built from the ECO's layout
+   * - Netlist, GDS, SPEF
+     - ``build/flow/eco/syn_only/`` (``ftu.v``, ``ftu.gds``,
+       ``spef/ftu.spef``), and the views' folder
+       ``build/eco/syn_only/views/handoff/``
+   * - Scan
+     - 48 chains; chain 8 holds 498 flops, one more than in release 1.4, so
+       a pattern set needs one more shift cycle for each load
+   * - Build
+     - ``make eco-signoff ECO=syn_only`` after ``make final``, or ``make
+       signoff`` for the base and the ECO
+
+The abstracts differ from release 1.4's by up to 8 ps on the setup of
+``desc_data[560]`` at SS and by less elsewhere (run record r10, section 5).

@@ -306,12 +306,32 @@ ended:
 
 frozen passed its five items: the base layers (every cell, fill included,
 with its master and place), the ports, the pins, the pin order and the
-outline of the base's routed DEF are kept. Its figures, cells_added among
-them, are written only at the run's end, which this record does not give;
-the ECO stage's own check counted 0 cells placed, moved, resized or added
-and 0 removed. equiv proved the variant against the synthesized netlist,
-and rtl, routing, drc, lvs, slack and electrical passed. The verdict line
-of this run is not recorded here.
+outline of the base's routed DEF are kept. equiv proved the variant against
+the synthesized netlist, and rtl, routing, drc, lvs, slack and electrical
+passed.
+
+The run ended at 04:09, as the release 1.4 landing was made, and its report
+was read after it (report.json of build/signoff/eco-trial). The timing
+audits passed: clocks (21 items), sdc (33), constrained (26) and exceptions
+(3), each after about 5,900 s. The verdict was SIGNOFF FAIL, on goals alone,
+which ended in an error on its first item and passed the other six:
+
+.. code-block:: text
+
+    goals  bench_min_desc_per_kcycle  error  this run measured no figure
+                                             bench_min_desc_per_kcycle
+    goals  die_area_um2/min           pass   56461 (at least 56461)
+    goals  die_area_um2/max           pass   56461 (at most 56462)
+    goals  cells_added                pass   0 (at most 0)
+    goals  cells_removed              pass   0 (at most 0)
+    goals  cells_moved                pass   0 (at most 0)
+    goals  cells_resized              pass   0 (at most 0)
+
+The locked throughput goal takes its figure from the bench, which a run
+with ``--only logic,timing,layout,decks,goals`` leaves out, so goals cannot
+pass in such a run; the frozen figures were cells_added, cells_removed,
+cells_moved and cells_resized 0 and nets_rerouted 4. The ECO of release 1.5
+is therefore signed off by a whole run, bench included (run record r10).
 
 On the r09b variant (spare flops on the chains) the same configuration's
 run passed frozen (5 of 5, 274 s), drc, lvs, routing, slack and

@@ -293,6 +293,16 @@ edges above the derated capacity (the router had free tracks on each).
      - 10 (global route)
      - router 0, deck 0
      - 16,454 um2 cells, 56,461 um2 die; 109.7 mW
+   * - r10
+     - 58a3d4c (release 1.5, ECO syn_only on the full7 base)
+     - metal-only ECO, GDS, own checks, whole sign-off of the ECO
+       configuration (SIGNOFF PASS ftu_eco, 30 passed)
+     - +25.3
+     - 0
+     - +7.4
+     - base's (ECO reroutes 27 nets alone)
+     - router 0, deck 0
+     - 12 spares taken, 0 cells added, moved or resized; 111.3 mW
 
 2 Records
 =========
@@ -337,6 +347,10 @@ edges above the derated capacity (the router had free tracks on each).
   configuration, on the layout of release 1.4.
 * full7_signoff.rst: ``make ci``, ``make signoff`` and the release run of
   release 1.4 from clean checkouts.
+* r10_syn_only_eco.rst: ``CONTROL.SYN_ONLY`` as a metal-only ECO on the
+  release 1.4 base (release 1.5): the stage, the proofs, the change's
+  timing, the views, the own checks and the whole sign-off of the ECO
+  layout.
 
 runs/signoff.csv holds the main figures of full7, written by the sign-off
 command with ``--record``.
