@@ -93,6 +93,41 @@ cells of the change:
      - +24.0 (the two chain hops on leaf 14)
      - 127.1
 
+Every net that the change made or touched, with its slew (the worst of SS
+and FF) and its load at SS, in fast mode as ``make eco-checks`` measured it:
+
+.. code-block:: text
+
+    Nets of the change, mode fast
+      net                                     slew ps    load fF  origin
+      _000114_                                   45.4       1.87  rerouted
+      _025945_                                   77.4       4.65  rerouted
+      _025950_                                   37.8       2.74  rerouted
+      _026163_                                   18.0       1.66  rerouted
+      _026234_                                   38.7       3.92  rerouted
+      _040321_                                  127.1       2.75  rerouted
+      _043631_                                   81.0       1.68  rerouted
+      _063047_                                   76.4       4.62  rerouted
+      eco_control_syn                            30.2       0.76  new
+      eco_control_word_n                         33.3       1.20  new
+      eco_h2_sample_next                         22.5       1.78  new
+      eco_read_data2                             19.2       1.71  new
+      eco_syn_flag0                              74.4      14.63  new
+      eco_syn_flag1                              82.7      16.42  new
+      eco_syn_flag2                              62.0      12.04  new
+      eco_syn_flag3                              32.4       6.32  new
+      eco_syn_hold                               28.8       0.65  new
+      eco_syn_keep                               15.7       0.88  new
+      eco_syn_next                               19.9       0.66  new
+      eco_syn_only_n                             67.5       3.46  new
+      net7658                                   121.4      23.26  rerouted
+      spare_07_hi                                 0.1       0.74  routed, no wire in the base
+      spare_07_lo                                20.9      63.34  rerouted
+      spare_10_lo                                 7.9      74.30  rerouted
+      spare_25_lo                                 6.0      74.55  rerouted
+      spare_38_lo                                 7.6      74.56  rerouted
+      spare_55_lo                                 7.5      74.33  rerouted
+
 The new nets' loads are 0.65 to 3.5 fF beside the register block and 6.3
 to 16.4 fF on the four repeater legs (42 to 110 um each), whose slews are
 32 to 83 ps. ``signoff run --only slack,electrical -j 4`` on the ECO layout,
