@@ -323,7 +323,19 @@ The worst setup path is the base's, from ``g_bank[2]``'s macro to
 ``read_overflow``, 1.1 ps less than in release 1.4; why it moved was not
 traced. The two surviving mutants are those of release 1.4 in the engine.
 
-8 Not done
+8 CI
+====
+
+``make ci`` through ``.ci/run`` on a fresh clone of commit 58a3d4c, with
+``build/`` an empty link, eight threads, an empty home and nothing else
+running: "ci: 11 passed, 0 failed" in 1,064 s (17.7 minutes). Its ECO steps
+ran the patched copy's design and bench checks (14 and 19 items) and the
+ECO's mutants (7 of 7 caught), and its routed DEF has the md5 of release
+1.4's. An earlier attempt on e3f4ae4 was stopped after three minutes: its
+ECO step had run the design check alone, since the comma of
+``design,bench`` split the make step's arguments (fixed in 58a3d4c).
+
+9 Not done
 ==========
 
 * ``make signoff``, which now runs the base's steps and then ``make
