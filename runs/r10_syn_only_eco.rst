@@ -331,7 +331,7 @@ traced. The two surviving mutants are those of release 1.4 in the engine.
 running: "ci: 11 passed, 0 failed" in 1,064 s (17.7 minutes). Its ECO steps
 ran the patched copy's design and bench checks (14 and 19 items) and the
 ECO's mutants (7 of 7 caught), and its routed DEF has the md5 of release
-1.4's. An earlier attempt on e3f4ae4 was stopped after three minutes: its
+1.4's. An earlier attempt on e3f4ae4 was stopped after six minutes: its
 ECO step had run the design check alone, since the comma of
 ``design,bench`` split the make step's arguments (fixed in 58a3d4c).
 
