@@ -225,3 +225,38 @@ handoff-cases: $(HANDOFF_DIR)/ftu_fast_ss.lib $(HANDOFF_DIR)/ftu_shift_ss.lib $(
 	 test $$seen = 3
 
 .PHONY: handoff handoff-views handoff-check handoff-check-abstract handoff-check-lef handoff-cases
+
+# ----------------------------------------------------------------------------
+# Port path of two layouts
+# ----------------------------------------------------------------------------
+
+# make handoff-port-path PORT=NAME [MODE=fast CORNER=ss] times the setup
+# and hold paths of one port on the base's views and on an ECO's (ECO=NAME,
+# built by make eco-checks), as the abstracts time them, and gives the
+# parasitics of every net of both reports that moved (run record r10,
+# section 5). The reports go to build/diagnose/port/.
+PORT   ?=
+MODE   ?= fast
+CORNER ?= ss
+PORT_WORK := $(BUILD)/diagnose/port
+port_path_run = FLOW_HOME=$(FLOW_HOME) HANDOFF_LIBERTY=$(2)-work/liberty HANDOFF_CONSTRAINTS=$(2)-work/constraints \
+                HANDOFF_TIMER_SETUP=$(HANDOFF_SETUP) HANDOFF_MODE=$(MODE) HANDOFF_CORNER=$(CORNER) \
+                HANDOFF_DATABASE=$(2)/ftu.odb HANDOFF_SPEF=$(2)/ftu_$(CORNER).spef DIAGNOSE_PORT='$(PORT)' \
+                DIAGNOSE_OUT=$(PORT_WORK)/$(1).rpt $(HANDOFF_TOOL) -threads $(HANDOFF_THREADS) -exit -no_init \
+                scripts/diagnose/port_path.tcl > $(PORT_WORK)/$(1).log 2>&1 \
+                || { tail -5 $(PORT_WORK)/$(1).log; exit 1; }
+
+handoff-port-path:
+	@test -n "$(PORT)" -a -n "$(ECO)" || { echo "handoff-port-path: give PORT=NAME and ECO=NAME"; exit 2; }
+	@mkdir -p $(PORT_WORK)
+	@$(call port_path_run,base,$(BUILD)/handoff)
+	@$(call port_path_run,eco,$(BUILD)/eco/$(ECO)/views/handoff)
+	@diff $(PORT_WORK)/base.rpt $(PORT_WORK)/eco.rpt | grep -E '^[<>] ' | grep -v 'clkbuf' || true
+	@set -o pipefail; nets=$$(awk '/\(net\)$$/ {print $$1}' $(PORT_WORK)/eco.rpt | sort -u); \
+	 for side in base:$(BUILD)/handoff eco:$(BUILD)/eco/$(ECO)/views/handoff; do \
+	     echo "== $${side%%:*}"; \
+	     $(HANDOFF_PYTHON) scripts/diagnose/spef_nets.py $${side#*:}/ftu_$(CORNER).spef $$nets \
+	         | awk '/^NET/ {shown = 0; print; next} shown < 3 {print; shown++}' || exit 1; \
+	 done
+
+.PHONY: handoff-port-path
