@@ -782,5 +782,37 @@ section 12). A top takes it as follows.
      - ``make eco-signoff ECO=syn_only`` after ``make final``, or ``make
        signoff`` for the base and the ECO
 
-The abstracts differ from release 1.4's by up to 8 ps on the setup of
-``desc_data[560]`` at SS and by less elsewhere (run record r10, section 5).
+The abstracts differ from release 1.4's by more than 2.5 ps on two ports
+only (run record r10, section 5.1). No wire of either port path was rerouted: a
+new wire of the ECO's SYN flag leg runs beside each path's buffered net and
+adds coupling capacitance to it, which the abstracts count as load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Related clock
+     - Setup constraint, SS / FF
+     - Hold constraint, SS / FF
+     - Cause
+   * - ``desc_data[560]``
+     - ``clk_io`` (``scan_clk`` in shift)
+     - +9.8 / +4.1 ps
+     - -8.1 / -3.3 ps
+     - ``eco_syn_flag0`` couples 2.81 fF onto the net after the port's input
+       buffer (9.80 to 11.66 fF)
+   * - ``scan_in[16]``
+     - ``pll_a``, ``pll_b`` and ``scan_clk``
+     - +4.6 / +2.7 ps
+     - -4.2 ps in shift at SS
+     - ``eco_syn_flag1`` couples 1.56 fF onto a buffered net of the path to
+       chain 16's first flop (12.81 to 13.86 fF)
+
+A top that was timed with release 1.4's abstracts times ``desc_data[560]``
+again with release 1.5's: its setup constraint grows by 9.8 ps at SS, so the
+top's path to that pin has 9.8 ps less, and the hold constraint falls, which
+only helps. ``scan_in[16]``'s setup constraint grows by 4.6 ps at SS in every mode,
+and the top's scan input budget is taken from release 1.5's abstracts too. Every other table moves by at most 1.2 ps at equal indices
+(``pll_a``'s minimum period 1.14 ps, its clock tree path 1.09 ps,
+``desc_data[377]`` 0.87 ps); where the two releases' tables differ more,
+their index templates differ.

@@ -143,14 +143,77 @@ was needed.
 The hand-off views built from the variant (``make handoff`` in the ECO's
 own build folder) keep the LEF byte for byte, but six Liberty abstracts
 differ from the committed release 1.4 ones beyond the rebuilt check's
-tolerance on nine constraint entries at SS, the largest on
-``desc_data[560]`` (setup 92.88 against 84.81 ps), and by template order.
-The first whole run failed rebuilt on this and was stopped after 30 s. The
-variant's abstracts are committed as ``views/syn_only/``, and the ECO
-configuration holds them and the base's LEF to the built views. Which new
-wire moves ``desc_data[560]``'s path was not traced. The abstract and LEF
-checks pass on the variant's views (worst difference 1.70 ps against the
-2.50 ps tolerance).
+tolerance on nine constraint entries, the largest on ``desc_data[560]``
+(hold constraint 92.88 ps in release 1.4 against 84.81 ps, first index, at
+SS; an earlier text of this record called it the setup), and by template
+order. The first whole run failed rebuilt on this and was stopped after
+30 s. The variant's abstracts are committed as ``views/syn_only/``, and the
+ECO configuration holds them and the base's LEF to the built views. The
+abstract and LEF checks pass on the variant's views (worst difference
+1.70 ps against the 2.50 ps tolerance).
+
+5.1 What moves the abstracts
+----------------------------
+
+Compared table by table at the index points that both tables share
+(``scripts/diagnose/abstract_diff.py``, run after the release on the
+committed abstracts of both releases: 5,705 tables in each fast and slow
+abstract, 4,210 in each shift one, none held by one release only), the two
+releases' abstracts differ by more than 2.5 ps on two ports only. Every
+other table moves by at most 1.2 ps (``pll_a``'s minimum period 1.14 ps at
+SS, its clock tree path 1.09 ps, ``desc_data[377]`` 0.87 ps). The larger
+differences that a comparison by position shows, up to 150 ps on
+``exp_data`` outputs, lie between tables of different index templates. The
+script stops with status 1 on a table whose values do not match its
+indices (seen on a copy with one row cut short).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port, arc
+     - Fast and slow, SS
+     - Fast and slow, FF
+     - Shift, SS
+   * - ``desc_data[560]``, setup
+     - 8.33 to 18.15 ps (+9.82)
+     - +4.13 ps
+     - +9.82 ps
+   * - ``desc_data[560]``, hold
+     - 92.88 to 84.81 ps (-8.07)
+     - -3.31 ps
+     - under 2.5 ps
+   * - ``scan_in[16]``, setup
+     - +4.58 ps
+     - +2.73 ps
+     - +4.58 ps (hold -4.17)
+
+``make handoff-port-path PORT=NAME ECO=syn_only`` (the hand-off's timer
+settings, one corner a session, fast mode at SS) times each port's setup
+and hold paths on both layouts and gives the parasitics of every net of the
+path from both SPEF files. It ran for both ports on the base of release 1.4
+(layout r09c) and the release 1.5 ECO layout:
+
+* ``desc_data[560]``: every stage of the setup path keeps its delay to
+  0.1 ps except the port's input buffer ``input1214`` (BUFx2), whose output
+  net ``net1214`` (8 loads) rises from 13.00 to 14.85 fF of load: its slew
+  from 106.3 to 121.2 ps, the buffer's delay by 5.2 ps, the wire by 1.6 ps
+  and the next gate (``_124196_``, AO32x1) by 2.9 ps, 9.8 ps in all to the
+  flop ``u_ingress.memory_slot1[5][176]``. The clock path to that flop
+  moves by 0.07 ps. In the SPEF, ``net1214`` keeps its wire (1,670.8 ohm in
+  both) and gains a coupling of 2.81 fF to ``eco_syn_flag0``, the first leg
+  of the ECO's SYN flag from ``u_hash``'s descriptor flop to repeater
+  ``spare_55_buf_0`` (94.0 um), while its grounded part falls by 0.62 fF:
+  9.80 fF in all in release 1.4, 11.66 fF in release 1.5.
+* ``scan_in[16]``: the stage that moves is ``load_slew17905`` (BUFx4f),
+  whose net ``net17905`` gains 1.56 fF of coupling to ``eco_syn_flag1`` (the
+  second leg, 110.4 um), 12.81 to 13.86 fF in all with the same wire
+  (2,495.4 ohm), and the path to the first flop of chain 16 is 3.7 ps
+  slower at that stage.
+
+So the shift comes from coupling to the ECO's new wires, not from a rerouted
+net of either path: the router laid the flag's legs beside them. The
+abstracts count coupling capacitance as load to ground, as the sign-off
+timer does. What a top takes is in the Integration Notes, section 13.
 
 6 Own checks on the ECO layout
 ==============================
@@ -344,8 +407,8 @@ ECO step had run the design check alone, since the comma of
   base used here was rebuilt by make from the committed sources with the
   same routed DEF.
 * No release run (``--release``) of the ECO configuration was made.
-* Which wire of the ECO moves ``desc_data[560]``'s abstract by 8 ps was not
-  traced (section 5).
+* Which wire of the ECO moves ``desc_data[560]``'s abstract was traced after
+  the release: coupling to the new wire ``eco_syn_flag0`` (section 5.1).
 * ``switch-leaf-pulse`` stays open with its release 1.4 figures.
 * The bench's weaknesses for SYN_ONLY (the loose write window, no write of
   ``SAMPLE_EN`` or ``SHIFT`` with ``SYN_ONLY`` during traffic, no reset during
