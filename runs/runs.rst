@@ -303,6 +303,17 @@ edges above the derated capacity (the router had free tracks on each).
      - base's (ECO reroutes 27 nets alone)
      - router 0, deck 0
      - 12 spares taken, 0 cells added, moved or resized; 111.3 mW
+   * - r11
+     - 9c26b41 (the sign-off power check of run r10, read again)
+     - power by group, unit and held register; clock gating estimate (no
+       flow or timing run)
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not read
+     - 111.27 mW; gating the held registers 24.0 mW less (estimate), 566
+       gates
 
 2 Records
 =========
@@ -351,6 +362,10 @@ edges above the derated capacity (the router had free tracks on each).
   release 1.4 base (release 1.5): the stage, the proofs, the change's
   timing, the views, the own checks and the whole sign-off of the ECO
   layout.
+* r11_power_breakdown.rst: release 1.5's power on the workload by group,
+  unit and held register, from the sign-off power check of run r10, and an
+  estimate of gating the held registers' clocks against the insertion delay
+  and hold.
 
 runs/signoff.csv holds the main figures of full7, written by the sign-off
 command with ``--record``.
