@@ -138,3 +138,31 @@ measure-summary:
 	if [ $$failed = 0 ]; then echo "MEASURE PASS"; else echo "MEASURE FAIL"; exit 1; fi
 
 .PHONY: measure measure-run measure-summary measure-spares-selftest
+
+# ----------------------------------------------------------------------------
+# Power breakdown
+# ----------------------------------------------------------------------------
+
+# make power-breakdown POWER_RUN=FOLDER POWER_NETLIST=FILE splits the power
+# of a whole sign-off run (its power, activity and parasitics folders and
+# report.json) by group and unit and estimates the gating of held registers
+# (run record r11). By default it reads the ECO configuration's run of
+# ECO_SIGNOFF's first change on that ECO's layout. The tables go to
+# runs/power_breakdown_tables.inc, the gated flops to build/power_breakdown/.
+POWER_ECO     ?= syn_only
+POWER_RUN     ?= $(BUILD)/signoff/eco-$(POWER_ECO)
+POWER_NETLIST ?= $(BUILD)/flow/eco/$(POWER_ECO)/ftu.v
+POWER_WORK    := $(BUILD)/power_breakdown
+
+power-breakdown:
+	@rm -rf $(POWER_WORK)/inputs && mkdir -p $(POWER_WORK)/inputs
+	@for file in power/instances.tsv power/macro0.lib activity/activity.tcl report.json parasitics/TT.spef; do \
+	    test -f $(POWER_RUN)/$$file || { echo "power-breakdown: no $(POWER_RUN)/$$file"; exit 1; }; \
+	    ln -s $(abspath $(POWER_RUN))/$$file $(POWER_WORK)/inputs/; \
+	done
+	@test -f $(POWER_NETLIST) || { echo "power-breakdown: no $(POWER_NETLIST)"; exit 1; }
+	@ln -s $(abspath $(POWER_NETLIST)) $(POWER_WORK)/inputs/ftu.v
+	python3 scripts/measure/power_breakdown.py $(POWER_WORK)/inputs runs/power_breakdown_tables.inc \
+	    $(POWER_WORK)/gated_flops.tsv
+
+.PHONY: power-breakdown

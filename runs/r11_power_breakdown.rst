@@ -54,10 +54,14 @@ power is left out.
 
 The tables of this record are written by ``scripts/measure/power_breakdown.py``
 into ``runs/power_breakdown_tables.inc``, which is committed with the script.
-The command, with the inputs copied into ``build/inputs``, took 15 s::
+``make power-breakdown`` links the inputs from the ECO configuration's
+sign-off folder (``build/signoff/eco-syn_only``) and the ECO layout's
+netlist into ``build/power_breakdown/inputs`` and runs::
 
-    python3 scripts/measure/power_breakdown.py build/inputs runs/power_breakdown_tables.inc \
-        build/power_breakdown/gated_flops.tsv
+    python3 scripts/measure/power_breakdown.py build/power_breakdown/inputs \
+        runs/power_breakdown_tables.inc build/power_breakdown/gated_flops.tsv
+
+It took 15 s, and the tables it wrote are the committed ones byte for byte.
 
 The script stops unless the instance table adds up to the check's internal,
 switching, leakage and total figures within 0.002 mW, every instance of the
