@@ -34,17 +34,18 @@ diff -ruN a/model/ftu_model.sv b/model/ftu_model.sv
    // --------------------------------------------------------------------------
    // Bucket update and aging
    // --------------------------------------------------------------------------
-@@ -434,6 +443,9 @@
+@@ -434,6 +443,10 @@
      descriptor_t desc;
      bit          lost;
      bit          sampled;
 +    bit          selected;
 +    bit          either;
 +    int          change;
++    logic [31:0] state;
    } accepted_t;
  
    // One received record
-@@ -465,6 +477,7 @@
+@@ -465,6 +478,7 @@
      int           index_flows[int];
      bit           gap_allowed[int];
      int           sample_queue[$];
@@ -52,7 +53,7 @@ diff -ruN a/model/ftu_model.sv b/model/ftu_model.sv
      longint       samples_received;
      longint       samples_skipped;
      longint       records_received;
-@@ -475,9 +488,16 @@
+@@ -475,9 +489,21 @@
      logic [31:0]  lfsr;
      bit           sample_en;
      logic [4:0]   sample_shift;
@@ -60,16 +61,21 @@ diff -ruN a/model/ftu_model.sv b/model/ftu_model.sv
      logic [15:0]  now;
      bit           flush_seen;
  
-+    // SYN_ONLY write in progress, from its first uncertain descriptor
++    // sampling write in progress, from its first uncertain descriptor
 +    bit           changing;
 +    bit           change_value;
++    bit           change_enable;
++    logic [4:0]   change_shift;
 +    int           changes;
 +    bit           change_to[$];
++    bit           change_enable_to[$];
++    logic [4:0]   change_shift_to[$];
++    bit           change_lost[$];
 +
      string        errors[$];
  
      function new();
-@@ -532,6 +552,7 @@
+@@ -532,6 +558,7 @@
        index_flows.delete();
        gap_allowed.delete();
        sample_queue.delete();
@@ -77,7 +83,7 @@ diff -ruN a/model/ftu_model.sv b/model/ftu_model.sv
        samples_received = 0;
        samples_skipped  = 0;
        records_received = 0;
-@@ -540,8 +561,13 @@
+@@ -540,8 +567,18 @@
        lfsr             = LFSR_RESET;
        sample_en        = 1'b0;
        sample_shift     = 5'd0;
@@ -86,12 +92,17 @@ diff -ruN a/model/ftu_model.sv b/model/ftu_model.sv
        flush_seen       = 1'b0;
 +      changing         = 1'b0;
 +      change_value     = 1'b0;
++      change_enable    = 1'b0;
++      change_shift     = 5'd0;
 +      changes          = 0;
 +      change_to.delete();
++      change_enable_to.delete();
++      change_shift_to.delete();
++      change_lost.delete();
      endfunction
  
      function void error(input string text);
-@@ -552,11 +578,16 @@
+@@ -552,11 +589,17 @@
  
      function void accept(input int flow, input descriptor_t desc);
        accepted_t entry;
@@ -107,13 +118,14 @@ diff -ruN a/model/ftu_model.sv b/model/ftu_model.sv
 +      entry.sampled  = entry.selected && syn_passes(syn_only, desc.flags);
 +      entry.either   = 1'b0;
 +      entry.change   = -1;
++      entry.state    = lfsr;
 +      if (changing)
 +        entry = either_of(entry);
 +      lfsr           = lfsr_next(lfsr);
        processed++;
        now           = desc.timestamp[31:16];
        if (!accepted_packets.exists(flow)) begin
-@@ -573,7 +604,7 @@
+@@ -573,7 +616,7 @@
        accepted_packets[flow] += 1;
        accepted_bytes[flow]   += longint'(desc.length);
        accepted_flags[flow]   |= desc.flags;
@@ -122,7 +134,7 @@ diff -ruN a/model/ftu_model.sv b/model/ftu_model.sv
          sample_queue.push_back(accepted.size());
        accepted.push_back(entry);
      endfunction
-@@ -611,6 +642,52 @@
+@@ -611,6 +654,80 @@
        sample_shift = shift;
      endfunction
  
@@ -130,12 +142,19 @@ diff -ruN a/model/ftu_model.sv b/model/ftu_model.sv
 +      syn_only = value;
 +    endfunction
 +
-+    // A selected descriptor that the old and the new SYN_ONLY would treat
++    // a descriptor's sample under the given SAMPLE_EN, SHIFT and SYN_ONLY
++    function bit rule_samples(input accepted_t entry, input bit enable, input logic [4:0] shift,
++                              input bit syn);
++      return sample_hit(entry.state, enable, shift) && syn_passes(syn, entry.desc.flags);
++    endfunction
++
++    // A descriptor that the old and the new sampling fields would treat
 +    // differently may be sampled or not. It waits in the sample queue with
 +    // `sampled` clear, which its sample sets if it arrives.
 +    function accepted_t either_of(input accepted_t entry);
-+      if (!entry.selected || entry.lost ||
-+          syn_passes(syn_only, entry.desc.flags) == syn_passes(change_value, entry.desc.flags))
++      if (entry.lost ||
++          rule_samples(entry, sample_en, sample_shift, syn_only) ==
++          rule_samples(entry, change_enable, change_shift, change_value))
 +        return entry;
 +      entry.either  = 1'b1;
 +      entry.sampled = 1'b0;
@@ -143,17 +162,27 @@ diff -ruN a/model/ftu_model.sv b/model/ftu_model.sv
 +      return entry;
 +    endfunction
 +
-+    // A write of SYN_ONLY has started. Every descriptor from position
-+    // `first` on may see either value until end_syn_change. One already
-+    // passed by an arrived sample is settled and stays as it was.
++    // A write of SYN_ONLY has started.
 +    function void begin_syn_change(input bit value, input int first);
-+      changing     = 1'b1;
-+      change_value = value;
-+      change_to.push_back(value);
++      begin_change(sample_en, sample_shift, value, first);
++    endfunction
++
++    // A write of SAMPLE_EN, SHIFT or SYN_ONLY has started. Every descriptor
++    // from position `first` on may see either value until end_change. One
++    // already passed by an arrived sample is settled and stays as it was.
++    function void begin_change(input bit enable, input logic [4:0] shift, input bit syn,
++                               input int first);
++      changing      = 1'b1;
++      change_value  = syn;
++      change_enable = enable;
++      change_shift  = shift;
++      change_to.push_back(syn);
++      change_enable_to.push_back(enable);
++      change_shift_to.push_back(shift);
 +      for (int i = (first > sample_cursor ? first : sample_cursor); i < accepted.size(); i++) begin
 +        accepted_t entry;
 +        if (accepted[i].either) begin
-+          error($sformatf("SYN_ONLY write %0d starts before descriptor %0d of the previous one is settled",
++          error($sformatf("sampling write %0d starts before descriptor %0d of the previous one is settled",
 +                          changes, i));
 +          continue;
 +        end
@@ -167,15 +196,26 @@ diff -ruN a/model/ftu_model.sv b/model/ftu_model.sv
 +
 +    // The write's reg_ack: every later descriptor sees the new value.
 +    function void end_syn_change();
++      end_change(1'b1);
++    endfunction
++
++    // The end of a write's window. A write lost to a register reset leaves
++    // the old values, and no descriptor of its window may have seen the new.
++    function void end_change(input bit kept);
 +      changing = 1'b0;
-+      syn_only = change_value;
++      if (kept) begin
++        syn_only     = change_value;
++        sample_en    = change_enable;
++        sample_shift = change_shift;
++      end
++      change_lost.push_back(!kept);
 +      changes++;
 +    endfunction
 +
      function void allow_gaps(input int flow);
        gap_allowed[flow] = 1'b1;
      endfunction
-@@ -694,7 +771,12 @@
+@@ -694,7 +811,12 @@
                          s.key[319:288], s.timestamp, s.length, s.index, s.signature));
          return;
        end
@@ -189,11 +229,11 @@ diff -ruN a/model/ftu_model.sv b/model/ftu_model.sv
        for (int i = 0; i <= found; i++)
          void'(sample_queue.pop_front());
      endfunction
-@@ -708,6 +790,53 @@
+@@ -708,6 +830,60 @@
        return count;
      endfunction
  
-+    // descriptors of a SYN_ONLY write whose sample did not arrive: not
++    // descriptors of a sampling write whose sample did not arrive: not
 +    // sampled, or sampled and dropped
 +    function longint samples_uncertain();
 +      longint count;
@@ -204,9 +244,10 @@ diff -ruN a/model/ftu_model.sv b/model/ftu_model.sv
 +      return count;
 +    endfunction
 +
-+    // Each SYN_ONLY write takes effect from one descriptor on, so within a
++    // Each sampling write takes effect from one descriptor on, so within a
 +    // write's uncertain descriptors those that saw the new value follow all
-+    // that saw the old one. Only valid when none of them was dropped.
++    // that saw the old one, and a lost write has none that saw the new.
++    // Only valid when none of them was dropped.
 +    function int check_syn_changes(output int seen_old, output int seen_new);
 +      int failures;
 +      int last_old[int];
@@ -220,11 +261,17 @@ diff -ruN a/model/ftu_model.sv b/model/ftu_model.sv
 +        if (!accepted[i].either || accepted[i].lost)
 +          continue;
 +        c       = accepted[i].change;
-+        saw_new = accepted[i].sampled == syn_passes(change_to[c], accepted[i].desc.flags);
++        saw_new = accepted[i].sampled == rule_samples(accepted[i], change_enable_to[c],
++                                                      change_shift_to[c], change_to[c]);
 +        if (saw_new) begin
 +          seen_new++;
 +          if (!first_new.exists(c))
 +            first_new[c] = i;
++          if (c < change_lost.size() && change_lost[c] && first_new[c] == i) begin
++            error($sformatf("sampling write %0d was lost to a register reset, but descriptor %0d saw its new value",
++                            c, i));
++            failures++;
++          end
 +        end
 +        else begin
 +          seen_old++;
@@ -233,8 +280,8 @@ diff -ruN a/model/ftu_model.sv b/model/ftu_model.sv
 +      end
 +      foreach (last_old[c])
 +        if (first_new.exists(c) && first_new[c] < last_old[c]) begin
-+          error($sformatf("SYN_ONLY write %0d to %0d: descriptor %0d saw the new value before descriptor %0d saw the old one",
-+                          c, change_to[c], first_new[c], last_old[c]));
++          error($sformatf("sampling write %0d (SAMPLE_EN %0d, SHIFT %0d, SYN_ONLY %0d): descriptor %0d saw the new value before descriptor %0d saw the old one",
++                          c, change_enable_to[c], change_shift_to[c], change_to[c], first_new[c], last_old[c]));
 +          failures++;
 +        end
 +      return failures;
@@ -411,7 +458,7 @@ diff -ruN a/tb/ftu_tb.sv b/tb/ftu_tb.sv
          measure_open   = 1'b0;
          measure_done   = 1'b1;
          measure_count  = accepted_total - measure_count0;
-@@ -987,6 +1001,43 @@
+@@ -987,6 +1001,65 @@
      reg_write(ADDR_CONTROL, cfg_control);
    endtask
  
@@ -421,45 +468,67 @@ diff -ruN a/tb/ftu_tb.sv b/tb/ftu_tb.sv
 +    ledger.set_syn_only(value);
 +  endtask
 +
-+  // SYN_ONLY written while descriptors flow. A beat with FIFO_BEATS
-+  // non-empty beats accepted after it before reg_req rose has left the
-+  // ingress FIFO, which holds that many, so its descriptors see the old
-+  // value. Every descriptor accepted after reg_ack sees the new one, and
-+  // those between may see either.
++  // SYN_ONLY written while descriptors flow
 +  task automatic write_syn_only_live(input bit value, input string what);
++    write_sampling_live(ADDR_CONTROL, value ? (cfg_control | 32'h4) : (cfg_control & ~32'h4), what);
++  endtask
++
++  // the first descriptor that may see a write whose reg_req rises now
++  function automatic int window_first();
++    return (beat_first.size() >= FIFO_BEATS) ? beat_first[beat_first.size() - FIFO_BEATS] : 0;
++  endfunction
++
++  // the sampling fields in the ledger after a write of CONTROL or SAMPLE
++  function automatic void begin_sampling_change(input logic [7:0] addr, input logic [31:0] data);
++    logic [31:0] control;
++    logic [31:0] sample;
++    control = (addr == ADDR_CONTROL) ? data : cfg_control;
++    sample  = (addr == ADDR_SAMPLE) ? data : cfg_sample;
++    ledger.begin_change(control[CONTROL_SAMPLE_EN], sample[4:0], control[CONTROL_SYN_ONLY],
++                        window_first());
++  endfunction
++
++  // CONTROL or SAMPLE written while descriptors flow. A beat with
++  // FIFO_BEATS non-empty beats accepted after it before reg_req rose has
++  // left the ingress FIFO, which holds that many, so its descriptors see
++  // the old values. Every descriptor accepted after reg_ack sees the new
++  // ones, and those between may see either. One write changes one field.
++  task automatic write_sampling_live(input logic [7:0] addr, input logic [31:0] data,
++                                     input string what);
 +    logic [31:0] rdata;
 +    bit          done;
-+    int          first;
 +    int          cycles;
-+    cfg_control = value ? (cfg_control | 32'h4) : (cfg_control & ~32'h4);
 +    fork
-+      reg_access(1'b1, ADDR_CONTROL, cfg_control, 1'b0, rdata, done);
++      reg_access(1'b1, addr, data, 1'b0, rdata, done);
 +      begin
 +        wait (reg_req === 1'b1);
-+        first = (beat_first.size() >= FIFO_BEATS) ? beat_first[beat_first.size() - FIFO_BEATS] : 0;
-+        ledger.begin_syn_change(value, first);
++        begin_sampling_change(addr, data);
 +        cycles = 0;
 +        do begin
 +          @(reg_sample);
 +          cycles++;
 +        end while (reg_ack !== 1'b1 && cycles <= REG_LIMIT);
-+        ledger.end_syn_change();
++        ledger.end_change(1'b1);
 +      end
 +    join
++    if (addr == ADDR_CONTROL)
++      cfg_control = data;
++    else
++      cfg_sample = data;
 +    take_ledger_errors();
 +    if (!done)
-+      fail($sformatf("%s: SYN_ONLY write not acknowledged", what));
-+    expect_reg(ADDR_CONTROL, cfg_control, what);
++      fail($sformatf("%s: write of register %02h not acknowledged", what, addr));
++    expect_reg(addr, data, what);
 +  endtask
 +
    function automatic void reset_configuration();
      cfg_control  = '0;
      cfg_sample   = '0;
-@@ -1025,6 +1076,33 @@
+@@ -1025,6 +1098,33 @@
        fail("FLUSH.BUSY not seen after START");
    endtask
  
-+  // After SYN_ONLY writes in traffic a descriptor of a write's window whose
++  // After sampling writes in traffic a descriptor of a write's window whose
 +  // sample never arrived was either not sampled or dropped, so SAMPLE_DROP
 +  // may exceed the sure drops by at most their number. Where it does not,
 +  // each write must have taken effect from one descriptor on.
@@ -473,23 +542,23 @@ diff -ruN a/tb/ftu_tb.sv b/tb/ftu_tb.sv
 +    open = ledger.samples_uncertain();
 +    reg_read(ADDR_SAMPLE_DROP, value);
 +    if (longint'(value) < sure || longint'(value) > sure + open)
-+      fail($sformatf("SAMPLE_DROP %0d against %0d sure drops and %0d descriptors of SYN_ONLY writes without a sample",
++      fail($sformatf("SAMPLE_DROP %0d against %0d sure drops and %0d descriptors of sampling writes without a sample",
 +                     value, sure, open));
 +    if (longint'(value) == sure) begin
 +      void'(ledger.check_syn_changes(seen_old, seen_new));
 +      take_ledger_errors();
-+      note($sformatf("SYN_ONLY writes: %0d descriptors in their windows saw the old value, %0d the new",
++      note($sformatf("sampling writes: %0d descriptors in their windows saw the old value, %0d the new",
 +                     seen_old, seen_new));
 +    end
 +    else
-+      note($sformatf("SYN_ONLY writes: %0d samples of their windows dropped, order within them unchecked",
++      note($sformatf("sampling writes: %0d samples of their windows dropped, order within them unchecked",
 +                     longint'(value) - sure));
 +  endtask
 +
    // Stops the source, flushes every bucket and checks that each flow's
    // records add up to what was accepted, and that the counters agree.
    task automatic final_check(input bit exact_records);
-@@ -1043,8 +1121,11 @@
+@@ -1043,8 +1143,11 @@
        fail($sformatf("more records received (%0d) than RECORD_COUNT (%0d)", ledger.records_received, value));
      records_lost = lost;
      expect_reg(ADDR_SAMPLE_COUNT, 32'(ledger.samples_received), "SAMPLE_COUNT");
@@ -503,7 +572,7 @@ diff -ruN a/tb/ftu_tb.sv b/tb/ftu_tb.sv
      void'(ledger.check_flows(1'b1, 1'b0));
      take_ledger_errors();
      note($sformatf("final check: %0d descriptors, %0d records (%0d lost to a reset), %0d samples, %0d dropped",
-@@ -1061,6 +1142,7 @@
+@@ -1061,6 +1164,7 @@
      take_ledger_errors();
      ledger.new_epoch();
      reset_configuration();
@@ -511,7 +580,7 @@ diff -ruN a/tb/ftu_tb.sv b/tb/ftu_tb.sv
      epochs++;
    endfunction
  
-@@ -1225,6 +1307,7 @@
+@@ -1225,6 +1329,7 @@
      gen_len_lo        = 64;
      gen_len_hi        = 1518;
      flag_per_mille    = 50;
@@ -519,7 +588,7 @@ diff -ruN a/tb/ftu_tb.sv b/tb/ftu_tb.sv
      chip_time         = 32'h0123_0000;
      ts_step           = 1;
      beat_held         = 1'b0;
-@@ -1232,7 +1315,9 @@
+@@ -1232,7 +1337,9 @@
      src_random_slots  = 1'b0;
      src_junk          = 1'b0;
      accepted_total    = 0;
@@ -529,7 +598,7 @@ diff -ruN a/tb/ftu_tb.sv b/tb/ftu_tb.sv
      measure_open      = 1'b0;
      measure_done      = 1'b0;
      measure_count0    = 0;
-@@ -1355,6 +1440,7 @@
+@@ -1355,6 +1462,7 @@
      join_none
      wait_ready();
      expect_reg(ADDR_ID, ID_VALUE, "ID");
@@ -537,7 +606,7 @@ diff -ruN a/tb/ftu_tb.sv b/tb/ftu_tb.sv
    endtask
  
    // --------------------------------------------------------------------------
-@@ -1486,6 +1572,7 @@
+@@ -1486,6 +1594,7 @@
      ts_step        = 16411;
      flag_per_mille = hot ? 2 : 50;
      measure_from   = accepted_total + 600;
@@ -545,7 +614,7 @@ diff -ruN a/tb/ftu_tb.sv b/tb/ftu_tb.sv
      start_traffic(flows, window + 1400);
      wait_source_empty();
      if (!measure_done) begin
-@@ -1515,6 +1602,97 @@
+@@ -1515,6 +1624,122 @@
        start_traffic(flows, 3000);
      end
      final_check(1'b1);
@@ -589,6 +658,25 @@ diff -ruN a/tb/ftu_tb.sv b/tb/ftu_tb.sv
 +      wait_io(rnd.range(150, 400));
 +      write_syn_only_live(~cfg_control[CONTROL_SYN_ONLY],
 +                          $sformatf("%s, write %0d", what, i + 1));
++    end
++    gen_left = 0;
++    wait_source_empty();
++  endtask
++
++  localparam logic [4:0] SAMPLING_SHIFTS[4] = '{1, 3, 2, 1};
++
++  // SHIFT and SAMPLE_EN written in turn while the source runs on, SYN_ONLY
++  // as it is: SHIFT changes with sampling on and with it off, and SAMPLE_EN
++  // goes off and on at several values of SHIFT
++  task automatic sampling_writes_in_traffic(input int flows[$], input string what);
++    start_traffic(flows, 1000000);
++    foreach (SAMPLING_SHIFTS[i]) begin
++      wait_io(rnd.range(150, 400));
++      write_sampling_live(ADDR_SAMPLE, 32'(SAMPLING_SHIFTS[i]),
++                          $sformatf("%s, SHIFT %0d", what, SAMPLING_SHIFTS[i]));
++      wait_io(rnd.range(150, 400));
++      write_sampling_live(ADDR_CONTROL, cfg_control ^ 32'h2,
++                          $sformatf("%s, SAMPLE_EN %0d", what, !cfg_control[CONTROL_SAMPLE_EN]));
 +    end
 +    gen_left = 0;
 +    wait_source_empty();
@@ -638,12 +726,18 @@ diff -ruN a/tb/ftu_tb.sv b/tb/ftu_tb.sv
 +    set_sampling(1'b1, SYN_SHIFT);
 +    syn_writes_in_traffic(flows, SYN_WRITES, "SYN_ONLY written in traffic");
 +    final_check(1'b1);
++
++    // SAMPLE_EN and SHIFT written in traffic with SYN_ONLY set
++    if (!cfg_control[CONTROL_SYN_ONLY])
++      set_syn_only(1'b1);
++    sampling_writes_in_traffic(flows, "sampling written in traffic with SYN_ONLY");
++    final_check(1'b1);
 +    set_syn_only(1'b0);
 +    syn_percent = -1;
    endtask
  
    // Flows forced onto one bucket: a directed eviction first, then groups of
-@@ -2134,6 +2312,8 @@
+@@ -2134,6 +2359,8 @@
      final_check(1'b1);
    endtask
  
@@ -652,7 +746,7 @@ diff -ruN a/tb/ftu_tb.sv b/tb/ftu_tb.sv
    // register map, then random gaps and slot patterns on the descriptor bus
    // and random exp_ready, with samples dropped
    task automatic test_backpressure();
-@@ -2159,8 +2339,11 @@
+@@ -2159,8 +2386,11 @@
      expect_reg(ADDR_TIMEOUT, 32'h7FFF, "TIMEOUT width");
      reg_write(ADDR_SCAN, 32'hFFFF_FFFF);
      expect_reg(ADDR_SCAN, 32'hFFFF, "SCAN_INTERVAL width");
@@ -665,7 +759,7 @@ diff -ruN a/tb/ftu_tb.sv b/tb/ftu_tb.sv
      for (int a = 32'h1C; a < 32'h100; a += 4) begin
        if (a == 32'h20)
          a = 32'h30;
-@@ -2175,6 +2358,13 @@
+@@ -2175,6 +2405,13 @@
      reg_write(ADDR_SCAN, SCAN_RESET);
      reg_write(ADDR_SAMPLE, 32'h0);
  
@@ -679,7 +773,7 @@ diff -ruN a/tb/ftu_tb.sv b/tb/ftu_tb.sv
      // traffic
      build_pool(400);
      pick_flows(400, flows);
-@@ -2200,6 +2390,29 @@
+@@ -2200,6 +2437,29 @@
      final_check(1'b1);
      if (ledger.samples_predicted() == ledger.samples_received)
        fail("no sample was dropped: the drop path went untested");
@@ -709,7 +803,7 @@ diff -ruN a/tb/ftu_tb.sv b/tb/ftu_tb.sv
    endtask
  
    // Each reset alone in mid-traffic, with an access in the first cycle after
-@@ -2242,8 +2455,10 @@
+@@ -2242,8 +2502,10 @@
      final_check(1'b1);
  
      // io reset with the egress FIFO full of records, more held in the core
@@ -721,7 +815,7 @@ diff -ruN a/tb/ftu_tb.sv b/tb/ftu_tb.sv
      for (int i = 0; i < 40; i++) begin
        claim_colliding(2, pair);
        victims.push_back(pair[0]);
-@@ -2284,6 +2499,7 @@
+@@ -2284,6 +2546,7 @@
      end
  
      // core reset with traffic, records and samples in flight
@@ -729,7 +823,7 @@ diff -ruN a/tb/ftu_tb.sv b/tb/ftu_tb.sv
      pick_flows(5000, flows);
      set_sampling(1'b1, 2);
      set_aging(1'b0, 0, 32'h40);
-@@ -2316,6 +2532,14 @@
+@@ -2316,6 +2579,14 @@
      exp_ready_percent = 80;
      start_traffic(flows, 1500);
      final_check(1'b1);
@@ -744,11 +838,136 @@ diff -ruN a/tb/ftu_tb.sv b/tb/ftu_tb.sv
    endtask
  
    // ---------------------------------------------------------------------
-@@ -2372,8 +2596,11 @@
+@@ -2325,6 +2596,54 @@
+   localparam int IO_MIN_PS   = 4000;
+   localparam int REG_MIN_PS  = 20000;
+ 
++  // A CONTROL write in traffic with a register reset of the minimum length
++  // asserted `cycles` clk_reg edges and `offset_ps` after its reg_req rose,
++  // while the request is still up. The write is lost or done, so CONTROL read in the
++  // first cycle after the reset holds the old or the new value, and the
++  // descriptors follow the value read back. Returns 0 when the write was
++  // acknowledged before that cycle, and no reset was asserted.
++  task automatic write_control_reset(input logic [31:0] data, input int cycles, input int offset_ps,
++                                     input string what, output bit reset_done);
++    logic [31:0] rdata;
++    logic [31:0] value;
++    bit          done;
++    bit          read_done;
++    bit          kept;
++    string       outcome;
++    reset_done = 1'b0;
++    fork
++      reg_access(1'b1, ADDR_CONTROL, data, 1'b0, rdata, done);
++      begin
++        wait (reg_req === 1'b1);
++        begin_sampling_change(ADDR_CONTROL, data);
++        repeat (cycles) @(posedge clk_reg);
++        #(offset_ps * 1ps);
++        if (reg_req === 1'b1) begin
++          reset_done = 1'b1;
++          reset_pulse(1'b0, 1'b0, 1'b1, 0, 0, REG_MIN_PS);
++        end
++      end
++    join
++    reg_access(1'b0, ADDR_CONTROL, '0, 1'b1, value, read_done);
++    kept = (value === data);
++    if (!read_done || (!kept && value !== cfg_control))
++      fail($sformatf("%s: CONTROL %08h, expected the old %08h or the new %08h",
++                     what, value, cfg_control, data));
++    if (done && !kept)
++      fail($sformatf("%s: acknowledged write lost, CONTROL %08h", what, value));
++    ledger.end_change(kept);
++    if (kept)
++      cfg_control = data;
++    take_ledger_errors();
++    if (!reset_done)
++      outcome = "acknowledged before the reset";
++    else if (kept)
++      outcome = "done before the reset";
++    else
++      outcome = "lost to the reset";
++    note($sformatf("%s: %s", what, outcome));
++  endtask
++
+   // a lone beat of two fresh flows, waiting until it is accepted
+   task automatic send_lone_beat();
+     int     flows[$];
+@@ -2372,8 +2691,81 @@
      gen_left = 0;
      final_check(1'b1);
  
 -    // io reset at each cycle of a beat crossing to the core
++    // register reset at three points of each clk_reg cycle of a SYN_ONLY
++    // write in traffic, until the write is acknowledged first: before the
++    // port takes the request, after it but before the core serves it, and
++    // later
++    set_sampling(1'b1, SYN_SHIFT);
++    syn_percent = SYN_PERCENT;
++    start_traffic(flows, 100000);
++    for (int k = 0; k < 3 * 12; k++) begin
++      bit reset_done;
++      int offset_ps;
++      offset_ps = (k % 3 == 0) ? 300 : (k % 3 == 1) ? 1100 : 2600;
++      wait_io(rnd.range(150, 300));
++      write_control_reset(cfg_control ^ 32'h4, k / 3, offset_ps,
++                          $sformatf("register reset %0d clk_reg edges and %0d ps into a SYN_ONLY write",
++                                    k / 3, offset_ps),
++                          reset_done);
++      if (!reset_done)
++        break;
++      if (k == 3 * 12 - 1)
++        fail("SYN_ONLY write never acknowledged before a register reset");
++    end
++    gen_left = 0;
++    final_check(1'b1);
++
++    // register reset alone in traffic with SYN_ONLY set: CONTROL kept, and
++    // read in the first cycle after the reset
++    if (!cfg_control[CONTROL_SYN_ONLY])
++      set_syn_only(1'b1);
++    start_traffic(flows, 100000);
++    wait_io(300);
++    #(0.6ns);
++    reset_pulse(1'b0, 1'b0, 1'b1, 0, 0, REG_MIN_PS);
++    reg_access(1'b0, ADDR_CONTROL, '0, 1'b1, value, done);
++    if (!done || value !== cfg_control)
++      fail($sformatf("register reset in traffic with SYN_ONLY: CONTROL %08h in the first access after it, expected %08h",
++                     value, cfg_control));
++    expect_reg(ADDR_SAMPLE, cfg_sample, "SAMPLE kept over a register reset in traffic");
++    wait_io(300);
++    gen_left = 0;
++    final_check(1'b1);
++
++    // core reset alone in traffic with SYN_ONLY set: CONTROL reads 0 from
++    // an access started in the first cycle after the reset, no descriptor
++    // is sampled until sampling is written again, and then the rule
++    // without SYN_ONLY applies
++    start_traffic(flows, 100000);
++    wait_io(300);
++    #(0.4ns);
++    // The access waits for the release by time: with a process waiting on
++    // the pin's edge, the simulator missed the pin's asynchronous assertion
++    // in the core's reset synchronizer.
++    fork
++      reset_pulse(1'b1, 1'b0, 1'b0, CORE_MIN_PS, 0, 0);
++      begin
++        #(CORE_MIN_PS * 1ps);
++        reg_access(1'b0, ADDR_CONTROL, '0, 1'b1, value, done);
++        if (!done || value !== 32'h0)
++          fail($sformatf("core reset in traffic with SYN_ONLY: CONTROL %08h in the first access after it",
++                         value));
++      end
++    join
++    wait_ready();
++    wait_io(300);
++    write_sampling_live(ADDR_SAMPLE, SYN_SHIFT, "SHIFT written in traffic after a core reset");
++    write_sampling_live(ADDR_CONTROL, 32'h2, "SAMPLE_EN written in traffic after a core reset");
++    wait_io(400);
++    gen_left = 0;
++    final_check(1'b1);
++    syn_percent = -1;
++
 +    // io reset at each cycle of a beat crossing to the core; SYN_ONLY is
 +    // set in these reset loops only while sampling is off, so only its
 +    // read-back changes
@@ -757,7 +976,7 @@ diff -ruN a/tb/ftu_tb.sv b/tb/ftu_tb.sv
      for (int k = 0; k < 8; k++) begin
        send_lone_beat();
        wait_io(k);
-@@ -2387,6 +2614,7 @@
+@@ -2387,6 +2779,7 @@
          end
        join
        settle_io_loss(io_mark, 2);
@@ -765,7 +984,7 @@ diff -ruN a/tb/ftu_tb.sv b/tb/ftu_tb.sv
      end
  
      // io reset in mid-traffic at the minimum length
-@@ -2395,6 +2623,7 @@
+@@ -2395,6 +2788,7 @@
      #(0.6ns);
      reset_pulse(1'b0, 1'b1, 1'b0, 0, IO_MIN_PS, 0);
      settle_io_loss(io_mark, 24);
@@ -773,7 +992,7 @@ diff -ruN a/tb/ftu_tb.sv b/tb/ftu_tb.sv
      final_check(1'b1);
  
      // io reset at each cycle of a records beat crossing to the io side
-@@ -2430,6 +2659,7 @@
+@@ -2430,6 +2824,7 @@
        reg_read(ADDR_RECORD_COUNT, value);
        if (longint'(value) - ledger.records_received > 8)
          fail("records lost beyond the lone flow's");
@@ -781,7 +1000,7 @@ diff -ruN a/tb/ftu_tb.sv b/tb/ftu_tb.sv
      end
      note($sformatf("records beat crossing: calibration %0d io cycles", calibration));
      final_check(1'b0);
-@@ -2438,6 +2668,7 @@
+@@ -2438,6 +2833,7 @@
      for (int k = 0; k < 6; k++) begin
        realtime t_reset;
        realtime t_ack;
@@ -789,7 +1008,7 @@ diff -ruN a/tb/ftu_tb.sv b/tb/ftu_tb.sv
        start_traffic(flows, 100000);
        wait_io(50);
        fork
-@@ -2460,6 +2691,7 @@
+@@ -2460,6 +2856,7 @@
        if (t_ack < t_reset && value !== SCAN_RESET)
          fail($sformatf("core reset at cycle %0d after a write: SCAN_INTERVAL %08h", k, value));
        cfg_scan = value;
@@ -797,7 +1016,7 @@ diff -ruN a/tb/ftu_tb.sv b/tb/ftu_tb.sv
        wait_ready();
        wait_source_empty();
      end
-@@ -2467,11 +2699,13 @@
+@@ -2467,11 +2864,13 @@
      // core reset at each cycle of a beat crossing to the core
      for (int k = 0; k < 8; k++) begin
        wait_status_idle();
@@ -811,7 +1030,7 @@ diff -ruN a/tb/ftu_tb.sv b/tb/ftu_tb.sv
        wait_ready();
        wait_core(200);
        expect_reg(ADDR_DESC_COUNT, 32'h0, "DESC_COUNT after a core reset with no new traffic");
-@@ -2479,6 +2713,7 @@
+@@ -2479,6 +2878,7 @@
  
      // all three together, from mid-traffic with random backpressure
      for (int k = 0; k < 4; k++) begin
@@ -819,7 +1038,7 @@ diff -ruN a/tb/ftu_tb.sv b/tb/ftu_tb.sv
        exp_ready_percent = 50;
        start_traffic(flows, 100000);
        wait_io(100 + 37 * k);
-@@ -2495,6 +2730,7 @@
+@@ -2495,6 +2895,7 @@
        if (value !== ID_VALUE)
          fail($sformatf("ID %08h right after all resets", value));
        wait_ready();
@@ -827,7 +1046,7 @@ diff -ruN a/tb/ftu_tb.sv b/tb/ftu_tb.sv
        wait_source_empty();
        wait_status_idle();
        exp_ready_percent = 100;
-@@ -2575,6 +2811,7 @@
+@@ -2575,6 +2976,7 @@
      wait_status_idle();
      reg_write(ADDR_TIMEOUT, 32'h0123);
      cfg_timeout = 32'h0123;
@@ -835,7 +1054,7 @@ diff -ruN a/tb/ftu_tb.sv b/tb/ftu_tb.sv
      reg_read(ADDR_DESC_COUNT, kept);
      if (kept != 32'(ledger.kept_descriptors()))
        fail($sformatf("DESC_COUNT %0d in scan mode, %0d sent", kept, ledger.kept_descriptors()));
-@@ -2617,6 +2854,7 @@
+@@ -2617,6 +3019,7 @@
      reg_write(ADDR_TIMEOUT, 32'h0);
      scan_traffic();
      final_check(1'b1);
@@ -843,7 +1062,7 @@ diff -ruN a/tb/ftu_tb.sv b/tb/ftu_tb.sv
  
      // exit: PLLs running, scan_mode down, then all three resets; the ports
      // mean nothing between the two
-@@ -2636,6 +2874,7 @@
+@@ -2636,6 +3039,7 @@
      join
      wait_ready();
      expect_reg(ADDR_STATUS, 32'h5, "STATUS after leaving scan mode");
@@ -851,7 +1070,7 @@ diff -ruN a/tb/ftu_tb.sv b/tb/ftu_tb.sv
      scan_traffic();
      final_check(1'b1);
    endtask
-@@ -2861,19 +3100,21 @@
+@@ -2861,19 +3265,21 @@
        watchdog();
      join_none
      note($sformatf("run %s, seed %0d, pll_a period %0d ps", test_name, seed, pll_a_high + pll_a_low));
