@@ -6,11 +6,11 @@
 # usage: eco_mutants.sh SOURCE MUTANTS WORK [RUN ...]
 #
 # Each MUTANTS/*.patch goes onto a fresh copy of the ECO's patched sources
-# in SOURCE, and the copy's bench runs the given runs (by default the two
-# that hold SYN_ONLY tests with the least time). A mutant is caught when one
-# of its runs fails. null.patch changes only a comment and must pass every
-# run. The exit status is 0 only when every other mutant is caught and the
-# null one is not.
+# in SOURCE, and the copy's bench runs the given runs (by default every run
+# that writes or reads SYN_ONLY). A mutant is caught when one of its runs
+# fails. null.patch changes only a comment and must pass every run. The
+# exit status is 0 only when every other mutant is caught and the null one
+# is not. Two mutants are tried at a time, each with four threads.
 
 set -euo pipefail
 
@@ -35,12 +35,13 @@ fi
 
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
-    runs=(workload backpressure)
+    runs=(workload hot slow_uniform slow_hot backpressure resets reset_min reset_min_slow clock_switch)
 fi
 
 period_ns=0.7407
+parallel_mutants=2
 build_jobs=4
-parallel_runs=2
+parallel_runs=4
 run_limit_s=600
 
 # ----------------------------------------------------------------------------
@@ -118,16 +119,47 @@ try_mutant() {
 # All mutants
 # ----------------------------------------------------------------------------
 
+# Each mutant leaves its outcome and time in its own folder, and the table
+# is printed in name order once all have ended.
+one_mutant() {
+    local patch=$1
+    local name=$2
+    local start
+    local outcome
+    start=$(date +%s)
+    outcome=$(try_mutant "$patch" "$name")
+    mkdir -p "$scratch/$name"
+    echo "$(( $(date +%s) - start ))" > "$scratch/$name/seconds"
+    echo "$outcome" > "$scratch/$name/outcome"
+}
+
 mkdir -p "$scratch"
 real_total=0
 real_caught=0
 status=0
 echo "runs: ${runs[*]}"
+names=()
+running=0
 for patch in "$mutants"/*.patch; do
     name=$(basename "$patch" .patch)
-    start=$(date +%s)
-    outcome=$(try_mutant "$patch" "$name")
-    seconds=$(( $(date +%s) - start ))
+    names+=("$name")
+    rm -f "$scratch/$name/outcome"
+    one_mutant "$patch" "$name" &
+    running=$(( running + 1 ))
+    if [ "$running" -ge "$parallel_mutants" ]; then
+        wait -n || true
+        running=$(( running - 1 ))
+    fi
+done
+wait
+for name in "${names[@]}"; do
+    if [ -f "$scratch/$name/outcome" ]; then
+        outcome=$(cat "$scratch/$name/outcome")
+        seconds=$(cat "$scratch/$name/seconds")
+    else
+        outcome="error no outcome"
+        seconds=0
+    fi
     if [ "$name" = null ]; then
         case "$outcome" in
             pass) verdict="survived as it must" ;;
