@@ -182,10 +182,17 @@ The targets of an ECO are given in the table below. Each takes
    * - ``make eco-sim``
      - The copy's testbench runs in ``build/eco/NAME/sim/``, with the run
        list and pass rule of ``make sim``.
+   * - ``make eco-mutants``
+     - Each mutant of ``eco/NAME_mutants/`` on a fresh copy, against the
+       copy's bench runs that can kill a mutant of the changed logic; for
+       ``syn_only``, every run that sets or reads ``SYN_ONLY`` (the four
+       workload runs, backpressure, resets, reset_min, reset_min_slow and
+       clock_switch). Every mutant must fail a run and ``null.patch`` pass
+       them all (9 of 9 caught in about 5.5 minutes).
    * - ``make eco``
      - The metal-only variant in ``build/flow/eco/NAME/`` (section 3).
    * - ``make eco-checks``
-     - The three targets above, then on the variant the measurements
+     - The targets above, then on the variant the measurements
        (``build/measure/eco-NAME/``), the clock switching simulation at SS
        and FF and the scan shift simulation (``build/gatesim/eco-NAME/``),
        and the four-state reset simulation on the copy's RTL and the variant's
