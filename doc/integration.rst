@@ -12,14 +12,14 @@ M7, leaves a third of the M7 tracks to the chip, and carries its supply on M8
 and M9. It is timed in three modes (fast, slow and shift) at the SS and FF
 corners on one routed database.
 
-These notes describe release 1.5 (commit 58a3d4c), the metal-only ECO ``syn_only`` on the
+These notes describe release 1.5 (commit 4d0f0ea), the metal-only ECO ``syn_only`` on the
 base of release 1.4 (commit f6f9ffe, layout r09c), which adds
 ``CONTROL.SYN_ONLY`` (Interface Specification, sections 5 and 10). Its ports,
 pins, outline and LEF are those of release 1.4, its timing abstracts are its
 own (``views/syn_only/``), and chain 8 holds one flop more (section 13). The
 base holds 62 clusters of spare cells and the scripted metal-only ECO stage
 that made the change (section 12). The sign-off verdicts are given in the
-README and run records full7 (the base) and r10 (the ECO). The views below
+README and run records full8 (the base and the ECO), full7 and r10. The views below
 are those of the base; section 13 gives what the ECO changes.
 
 2 Views

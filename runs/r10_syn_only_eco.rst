@@ -402,15 +402,16 @@ ECO step had run the design check alone, since the comma of
 ==========
 
 * ``make signoff``, which now runs the base's steps and then ``make
-  eco-signoff ECO=syn_only``, has not run as one command from a clean
-  checkout. The base's steps ran as run full7 on the same sources, and the
-  base used here was rebuilt by make from the committed sources with the
-  same routed DEF.
-* No release run (``--release``) of the ECO configuration was made.
+  eco-signoff ECO=syn_only``, did not run as one command from a clean
+  checkout here, and no release run (``--release``) of the ECO configuration
+  was made. Both ran later on the release commit 4d0f0ea, whose bench
+  extends this record's (run full8).
 * Which wire of the ECO moves ``desc_data[560]``'s abstract was traced after
   the release: coupling to the new wire ``eco_syn_flag0`` (section 5.1).
 * ``switch-leaf-pulse`` stays open with its release 1.4 figures.
-* The bench's weaknesses for SYN_ONLY (the loose write window, no write of
-  ``SAMPLE_EN`` or ``SHIFT`` with ``SYN_ONLY`` during traffic, no reset during
-  SYN_ONLY traffic with sampling on, the range check of ``SAMPLE_DROP``
-  after a window's drop) are listed in the README, section 2.
+* The bench's weaknesses for SYN_ONLY at this record's commit (the loose
+  write window, no write of ``SAMPLE_EN`` or ``SHIFT`` with ``SYN_ONLY`` during
+  traffic, no reset during SYN_ONLY traffic with sampling on, the range check
+  of ``SAMPLE_DROP`` after a window's drop); the writes and resets were added
+  on the release commit (Release Notes, section 6.5), and what stays is
+  listed in the README, section 2.
