@@ -399,8 +399,9 @@ release commit. Release 1.3 stays buildable from 1753a1c.
 6 Release 1.5
 =============
 
-Release 1.5 is commit 58a3d4c: the ECO ``syn_only`` (``eco/syn_only.eco``
-and ``eco/syn_only.patch``) on the release 1.4 base, whose routed DEF make
+Release 1.5 is commit 4d0f0ea (first declared at 58a3d4c, section 6.5):
+the ECO ``syn_only`` (``eco/syn_only.eco`` and ``eco/syn_only.patch``) on
+the release 1.4 base, whose routed DEF make
 rebuilt from the committed sources with the md5 of release 1.4's
 (0490be0c4ef156aa9b1cbcd82d1980d5). It adds ``CONTROL.SYN_ONLY``, which
 limits the samples to TCP SYN packets, as a metal-only ECO (Architecture,
@@ -412,20 +413,32 @@ patch ``eco/syn_only.patch``, which make applies to a copy.
 
 .. release-1.5-verdicts
 
-Release 1.5 is not yet signed off. Its verdicts so far are the whole sign-off
-run of the ECO configuration (run record r10) and ``make ci``. One ``make
-signoff`` from a clean checkout, which rebuilds the base and then signs off
-the ECO, and the release run of the ECO configuration, ``signoff run
-signoff/ftu_eco.toml -D eco=syn_only --release``, have not run. Until both
-pass, release 1.5 is not signed off.
+Release 1.5 is signed off by one ``make signoff`` from a fresh clone of
+4d0f0ea and the release run of the ECO configuration on the same checkout
+(run full8, section 6.1).
 
 6.1 Verdicts
 ------------
 
-The sign-off runs ran on commit 9c26b41. The commits after it change the CI's
-ECO step, the pending row's text and runs/signoff.csv, which the record run
-wrote. The verdicts and checks of release 1.5 (run record r10) are listed
-below.
+The release commit's runs (run full8), from a fresh clone of 4d0f0ea with
+``build/`` an empty link and nothing else running:
+
+* ``make signoff SIGNOFF_FLAGS=--record ECO_SIGNOFF_FLAGS=--record
+  THREADS=8``, 199.5 minutes: the base "SIGNOFF PASS ftu: 29 passed; not
+  applicable: frozen, antenna, levels, faults, record" (96.2 minutes; routed
+  DEF md5 0490be0c..., release 1.4's), then the ECO "SIGNOFF PASS ftu_eco:
+  30 passed; not applicable: antenna, levels, faults, record" (103.2
+  minutes). Every own step of both passed but switch-ss and switch-ff, which
+  failed on the leaf pulse alone (359.902 and 364.487 ps on the base,
+  364.488 ps at FF on the ECO), so make signoff exited with status 2, as
+  on release 1.4.
+* ``signoff run signoff/ftu_eco.toml -D eco=syn_only --release --out
+  build/signoff/release-eco``, 67.9 minutes: "SIGNOFF PASS ftu_eco: 31 passed; not applicable: antenna, levels, faults".
+
+The first declaration's runs (run record r10) ran on commit 9c26b41. The
+commits after it change the CI's ECO step, the pending row's text and
+runs/signoff.csv, which the record run wrote. The verdicts and checks of the
+first declaration are listed below.
 
 * ``signoff run signoff/ftu_eco.toml -D eco=syn_only --record`` with its
   own ``--out``, whole: SIGNOFF PASS ftu_eco: 30 passed; not applicable:
@@ -445,8 +458,9 @@ below.
 * ``make ci`` (``.ci/run``) from a clean checkout of 58a3d4c with ``build/``
   an empty link, nothing else running: "ci: 11 passed, 0 failed" in
   1,064 s (17.7 minutes); its routed DEF has release 1.4's md5 again.
-* Not run: ``make signoff`` as one command from a clean checkout, and the
-  release run of the ECO configuration (``--release``).
+* Not run at the first declaration: ``make signoff`` as one command from a
+  clean checkout, and the release run of the ECO configuration
+  (``--release``); both ran on the release commit, above.
 
 6.2 Closed
 ----------
@@ -506,11 +520,9 @@ Open in release 1.5:
   buffers pass the falling edge about 1 ps a stage slower than the rising
   one. No buffer list of the kit cancels that at both corners (run record
   r06, section 5). The flops' own minimum pulse width is 55.6 ps.
-* ``make signoff``, which now rebuilds the base and then runs ``make
-  eco-signoff ECO=syn_only``, has not run as one command from a clean
-  checkout. The base's steps ran in run full7 and the ECO's in run record
-  r10.
-* The release run of the ECO configuration has not run.
+* At the first declaration, ``make signoff`` had not run as one command from
+  a clean checkout and the release run of the ECO configuration had not
+  run; both ran on the release commit (section 6.1).
 
 6.4 Weaknesses
 --------------
@@ -535,24 +547,40 @@ them in short.
 * The ECO stage's path for a spare that is no longer its kind's cell has
   run on no change. A spare flop taken into use joins a chain only where
   its change list stitches it in, as release 1.5's does.
-* Release 1.5's bench accepts either value of ``SYN_ONLY`` for the
-  descriptors inside a write's window, which it bounds loosely from the
-  ingress FIFO's 8 beats. It does not write ``SAMPLE_EN`` or ``SHIFT``
-  together with ``SYN_ONLY`` during traffic, nor apply a core or register
-  reset during ``SYN_ONLY`` traffic with sampling on, nor a register reset
-  in the middle of a CONTROL write. After a write whose window drops a
-  sample, ``SAMPLE_DROP`` is checked against a range (no run dropped one
-  there). A predicted sample that never comes is caught by the final
-  ``SAMPLE_DROP`` check, not when it goes missing. The mutant runner uses
-  the workload and backpressure runs alone.
+* Release 1.5's bench accepts either value of a sampling field
+  (``SAMPLE_EN``, ``SHIFT`` or ``SYN_ONLY``) for the descriptors inside a
+  write's window, which it bounds loosely, from the first descriptor of the
+  eighth beat before the request to the acknowledge; in the register reset
+  tests the window closes only at the read after the reset. Each write in
+  traffic changes one field, so two fields changing in one write are not
+  tested. After a write whose window drops a sample, ``SAMPLE_DROP`` is
+  checked against a range. A predicted sample that never comes is caught by
+  the final ``SAMPLE_DROP`` check, not when it goes missing. A register reset
+  meets a CONTROL write at three points of each clk_reg cycle, not at every
+  core edge. The check that a write takes effect from one descriptor on was
+  not seen to fire for ``SAMPLE_EN`` and ``SHIFT`` (the late-field bad inputs
+  were caught by other checks first), and the lost-write check fired only on
+  a bad model. A sampler copy of ``SYN_ONLY`` that a core reset leaves set
+  cannot be seen through the register port, since the write that turns
+  sampling on again also writes ``SYN_ONLY``; that bad input passed. The
+  mutant ``syn_only_late`` is caught by the workload and backpressure runs
+  alone, and the workload run now takes 30 us of its bench's 40 us
+  watchdog. (Section 6.5 gives what was closed after the first declaration.)
+* In the two-state simulator, a bench process that waited on the rising
+  edge of ``rst_core_n`` made the core's reset synchronizer miss the pin's
+  assertion: the core stayed out of reset and ``CONTROL`` kept its value. A
+  small test with the synchronizer alone did not show it, and the four-state
+  simulator passed the same bench. The bench waits for the end of a reset by
+  time instead, with a comment giving the reason.
 * The locked bench's throughput window opens after 600 descriptors and
   holds 8,000, shorter than the Interface Specification's section 11 asks
   (1,000 and 10,000). The locked bench is not changed, and release 1.5's
   SYN_ONLY phases use the specification's window.
-* Release 1.5's timing abstracts differ from release 1.4's by up to 8 ps
-  (``desc_data[560]``'s setup at SS). Which wire of the ECO moves that path
-  was not traced, and a top must take the new abstracts (integration notes,
-  section 13).
+* Release 1.5's timing abstracts differ from release 1.4's on
+  ``desc_data[560]`` (setup constraint +9.8 ps, hold -8.1 ps at SS) and
+  ``scan_in[16]`` (setup +4.6 ps at SS), because new wires of the ECO's SYN
+  flag couple onto a net of each path (run record r10, section 5.1); a top
+  must take the new abstracts (Integration Notes, section 13).
 * The region named for a cluster in a clock strip is weak: few cells with a
   unit's name lie within 10 um there (run record r09, section 1.2).
 * The aging scan writes back every bucket that it reads, idle or not, which
@@ -568,3 +596,59 @@ them in short.
   with no record) are killed only by the engine test, which the sign-off
   command does not run.
 * Neither simulation models metastability.
+
+6.5 After the first declaration
+-------------------------------
+
+Release 1.5 was first declared at commit 58a3d4c on the verdicts of run
+record r10. Its release commit is 4d0f0ea, whose changes to the sign-off's
+inputs are the bench part of ``eco/syn_only.patch``, the ECO's mutant
+runner and two mutants; the RTL part of the patch, the change list, the
+layout and the views are those of 58a3d4c. The following were closed on
+it.
+
+* The bench of the patch, with no run, check or assertion removed:
+
+  - a core reset alone at its minimum length (5 ns) in traffic with
+    sampling on and ``SYN_ONLY`` set: a CONTROL read started as the reset
+    ends reads 0, no descriptor is sampled until sampling is turned on
+    again (``SHIFT`` and then ``SAMPLE_EN`` written in traffic), and from
+    then on every sample follows release 1.4's rule, with both counters
+    exact (reset_min and reset_min_slow);
+  - a register reset alone at its minimum length (20 ns) in the same
+    traffic: a CONTROL read started in the first clk_reg cycle after it
+    reads the kept value, as the Interface Specification's reset table
+    gives (``rst_reg_n`` keeps the core's configuration), ``SAMPLE`` is kept,
+    and every sample follows the ``SYN_ONLY`` rule, with both counters
+    checked;
+  - a register reset in the middle of a ``SYN_ONLY`` write, at 300, 1,100 and
+    2,600 ps after each clk_reg edge of the write until it is acknowledged
+    first: CONTROL reads the old or the new value, an acknowledged write is
+    never lost, and the sampler follows the value read back (10 writes lost,
+    20 done before the reset and 2 acknowledged before it over the two
+    runs);
+  - eight writes of ``SHIFT`` and ``SAMPLE_EN`` in traffic with ``SYN_ONLY`` set
+    in each of the four workload runs, one field a write, every sample
+    outside a write's window exact, ``SAMPLE_COUNT`` exact and
+    ``SAMPLE_DROP`` within the sure and uncertain drops; the model's write
+    window now covers all three fields.
+
+  Each new check was seen to fail on a bad input (a mutant of the patch's
+  RTL or of the model, not committed, or one of the two new mutants),
+  except the change-point check for ``SAMPLE_EN`` and ``SHIFT`` writes, whose
+  bad inputs other checks caught first, and the lost-write check, seen to
+  fail only on a bad model (section 6.4). No run found a fault of the
+  release 1.5 logic.
+* The mutant runner takes every run that sets or reads ``SYN_ONLY`` (the four
+  workload runs, backpressure, resets, reset_min, reset_min_slow and
+  clock_switch) and two new mutants, ``syn_only_no_reset`` and
+  ``syn_only_reg_reset``: 9 of 9 caught and the null one passing, in about
+  5.5 minutes (run full8, section 3).
+* The abstract shift is traced: coupling of the ECO's new wires onto a net of
+  each of two port paths, whose wires are unchanged (run record r10,
+  section 5.1; Integration Notes, section 13).
+* The power of release 1.5 is broken down by group, unit and held register,
+  with an estimate of gating the held registers' clocks (run record r11);
+  nothing in the design changed.
+* The README is cut to the block's current state, and the record of every
+  release stands in these notes.

@@ -314,6 +314,17 @@ edges above the derated capacity (the router had free tracks on each).
      - not read
      - 111.27 mW; gating the held registers 24.0 mW less (estimate), 566
        gates
+   * - full8
+     - 4d0f0ea (release 1.5)
+     - make signoff (base, then ECO) and the ECO's release run from a clean
+       checkout (SIGNOFF PASS ftu, 29 passed; SIGNOFF PASS ftu_eco, 30
+       passed)
+     - +25.3 (ECO), +26.4 (base)
+     - 0
+     - +7.4
+     - base's
+     - router 0, deck 0
+     - 111.2 mW (ECO, longer workload run); base's DEF md5 of r09c
 
 2 Records
 =========
@@ -367,5 +378,8 @@ edges above the derated capacity (the router had free tracks on each).
   estimate of gating the held registers' clocks against the insertion delay
   and hold.
 
-runs/signoff.csv holds the main figures of full7, written by the sign-off
-command with ``--record``.
+* full8_signoff.rst: ``make signoff`` (base, then ECO) and the ECO
+  configuration's release run of release 1.5 from a clean checkout.
+
+runs/signoff.csv holds the main figures of full8, the base's (``ftu``) and
+the ECO's (``ftu_eco``), written by the sign-off command with ``--record``.

@@ -23,7 +23,7 @@ ftu_eco,exceptions,60
 ftu_eco,hold_slack_ns,0.00741
 ftu_eco,max_delays_ns,25.8483
 ftu_eco,period_ns,0.7407
-ftu_eco,power_mw,111.267
+ftu_eco,power_mw,111.166
 ftu_eco,setup_slack_ns,0.025318
 ftu_eco,synth_cells,85124
 ftu_eco,timed_endpoints,170459
