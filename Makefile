@@ -30,6 +30,7 @@ FORCE:
 DESIGN_JSON ?= design.json
 RTL_FILES   := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 
+include mk/model.mk
 include tools/sim.mk
 include tools/synth.mk
 include tools/layout.mk
@@ -52,7 +53,7 @@ CI_LOG         := $(BUILD)/ci
 ci:
 	@mkdir -p $(CI_LOG)
 	@rm -f $(CI_LOG)/*.status
-	-@$(MAKE) --no-print-directory -j4 ci-function ci-implementation ci-runs ci-eco
+	-@$(MAKE) --no-print-directory -j4 ci-function ci-implementation ci-runs
 	@passed=$$(grep -l '^0$$' $(CI_LOG)/*.status | wc -l); \
 	 failed=$$(grep -L '^0$$' $(CI_LOG)/*.status | wc -l); \
 	 for status in $(CI_LOG)/*.status; do \
@@ -65,20 +66,10 @@ ci:
 ci_step = { $(2); } > $(CI_LOG)/$(1).log 2>&1; echo $$? > $(CI_LOG)/$(1).status; \
           cat $(CI_LOG)/$(1).log
 
-CI_STEPS := 11
+CI_STEPS := 9
 
 ci-function:
-	@$(call ci_step,function,signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION) -j 4 --out $(BUILD)/signoff/ci-function)
-
-# The release 1.5 ECO's patched copy: its design description and bench as
-# the sign-off command runs them, and the mutants of its changed logic
-CI_ECO          := syn_only
-CI_ECO_FUNCTION := design,bench
-
-ci-eco:
-	@$(call ci_step,eco-function,$(MAKE) --no-print-directory eco-src ECO=$(CI_ECO) && \
-	    signoff run signoff/ftu_eco.toml -D eco=$(CI_ECO) --only $(CI_ECO_FUNCTION) -j 2 --out $(BUILD)/signoff/ci-eco-function)
-	@$(call ci_step,eco-mutants,$(MAKE) --no-print-directory eco-mutants ECO=$(CI_ECO))
+	@$(call ci_step,function,$(MAKE) --no-print-directory model && signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION) -j 4 --out $(BUILD)/signoff/ci-function)
 
 # Every run of the testbench, with the clock mux probe that the sign-off
 # command's bench may not use (the changed-back select of clock_bounce)
@@ -107,7 +98,7 @@ ci-routing:
 	@$(call ci_step,equivalence-final,$(MAKE) --no-print-directory equivalence \
 	    EQ_NETLIST=$(LAYOUT_FINAL)/ftu.v EQ_DIR=$(BUILD)/eqfinal)
 
-.PHONY: ci ci-function ci-implementation ci-runs ci-eco ci-early ci-routing
+.PHONY: ci ci-function ci-implementation ci-runs ci-early ci-routing
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -123,7 +114,7 @@ ci-routing:
 SIGNOFF_STEPS := $(BUILD)/signoff-steps
 SIGNOFF_OUT   := $(BUILD)/signoff/ftu
 SIGNOFF_FLAGS ?=
-ECO_SIGNOFF   ?= syn_only
+ECO_SIGNOFF   ?=
 
 # One step in the folder given: its output goes to a log and the console,
 # its exit code to a status file.
@@ -136,6 +127,7 @@ signoff_step = $(call run_step,$(SIGNOFF_STEPS),$(1),$(2))
 signoff:
 	@mkdir -p $(SIGNOFF_STEPS)
 	@rm -f $(SIGNOFF_STEPS)/*.status
+	@$(call signoff_step,model,$(MAKE) --no-print-directory model)
 	@$(call signoff_step,synthesis,$(MAKE) --no-print-directory synth)
 	@$(call signoff_step,layout,$(MAKE) --no-print-directory flow-gate)
 	@$(call signoff_step,measurement,$(MAKE) --no-print-directory measure)

@@ -66,7 +66,7 @@
   "bench": {
     "top": "ftu_tb",
     "files": [
-      "model/ftu_model.sv",
+      "build/model/ftu_model.sv",
       "tb/ftu_tb.sv"
     ],
     "inc": [],
@@ -89,7 +89,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "model/ftu_model.sv",
+  "model": "build/model/ftu_model.sv",
   "macros": [
     "fakeram_256x128"
   ],

@@ -102,6 +102,7 @@ module ftu #(
     // configuration and status
     wire                 age_en;
     wire                 sample_en;
+    wire                 syn_only;
     wire [4:0]           sample_shift;
     wire [14:0]          timeout;
     wire [15:0]          scan_interval;
@@ -163,6 +164,7 @@ module ftu #(
         .in_valid     (ingress_valid),
         .in_desc      (ingress_desc),
         .sample_en    (sample_en),
+        .syn_only     (syn_only),
         .sample_shift (sample_shift),
         .h2_valid     (h2_valid),
         .h2_index     (h2_index),
@@ -297,6 +299,7 @@ module ftu #(
         .xreg_core_rst  (xreg_core_rst),
         .age_en         (age_en),
         .sample_en      (sample_en),
+        .syn_only       (syn_only),
         .sample_shift   (sample_shift),
         .timeout        (timeout),
         .scan_interval  (scan_interval),

@@ -8,6 +8,7 @@ module ftu_hash (
     input              in_valid,
     input      [379:0] in_desc,
     input              sample_en,
+    input              syn_only,
     input      [4:0]   sample_shift,
     output reg         h2_valid,
     output reg [11:0]  h2_index,
@@ -160,7 +161,10 @@ module ftu_hash (
     end
 
     always @(posedge clk) begin
-        h2_sample <= h1_sample;
+        // SYN_ONLY keeps a selected descriptor's sample only if its SYN
+        // flag (tcp_flags bit 1, descriptor bit 369) is set; the LFSR has
+        // stepped for it all the same.
+        h2_sample <= h1_sample & (~syn_only | h1_desc[369]);
         h2_desc   <= h1_desc;
         h2_index  <= index_sum;
         h2_sig    <= sig_sum;

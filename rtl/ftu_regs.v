@@ -17,6 +17,7 @@ module ftu_regs (
     input  wire        xreg_core_rst,
     output wire        age_en,
     output wire        sample_en,
+    output wire        syn_only,
     output wire [4:0]  sample_shift,
     output wire [14:0] timeout,
     output wire [15:0] scan_interval,
@@ -165,6 +166,7 @@ module ftu_regs (
     // Configuration
     reg        age_en_reg;
     reg        sample_en_reg;
+    reg        syn_only_reg;
     reg [4:0]  sample_shift_reg;
     reg [14:0] timeout_reg;
     reg [15:0] scan_interval_reg;
@@ -174,6 +176,7 @@ module ftu_regs (
         if (core_rst) begin
             age_en_reg        <= 1'b0;
             sample_en_reg     <= 1'b0;
+            syn_only_reg      <= 1'b0;
             sample_shift_reg  <= 5'd0;
             timeout_reg       <= 15'd0;
             scan_interval_reg <= SCAN_INTERVAL_INIT;
@@ -183,6 +186,7 @@ module ftu_regs (
             if (write & (held_word == WORD_CONTROL)) begin
                 age_en_reg    <= held_wdata[0];
                 sample_en_reg <= held_wdata[1];
+                syn_only_reg  <= held_wdata[2];
             end
             if (write & (held_word == WORD_SAMPLE))
                 sample_shift_reg <= held_wdata[4:0];
@@ -221,7 +225,7 @@ module ftu_regs (
     always @(*) begin
         case (held_word)
             WORD_ID:            read_data = ID_VALUE;
-            WORD_CONTROL:       read_data = {30'd0, sample_en_reg, age_en_reg};
+            WORD_CONTROL:       read_data = {29'd0, syn_only_reg, sample_en_reg, age_en_reg};
             WORD_SAMPLE:        read_data = {27'd0, sample_shift_reg};
             WORD_TIMEOUT:       read_data = {17'd0, timeout_reg};
             WORD_SCAN_INTERVAL: read_data = {16'd0, scan_interval_reg};
@@ -242,6 +246,7 @@ module ftu_regs (
 
     assign age_en        = age_en_reg;
     assign sample_en     = sample_en_reg;
+    assign syn_only      = syn_only_reg;
     assign sample_shift  = sample_shift_reg;
     assign timeout       = timeout_reg;
     assign scan_interval = scan_interval_reg;

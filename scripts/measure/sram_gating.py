@@ -61,7 +61,7 @@ def run(command, log, cwd=None):
 def build_and_run(build):
     design = json.loads(read("design.json"))
     cells = sorted(os.path.join("tb/models", name) for name in os.listdir("tb/models") if name.endswith(".v"))
-    sources = cells + design["files"] + ["model/ftu_model.sv", "tb/ftu_tb.sv", "sim/ftu_sram_access_probe.sv"]
+    sources = cells + design["files"] + ["build/model/ftu_model.sv", "tb/ftu_tb.sv", "sim/ftu_sram_access_probe.sv"]
     obj = os.path.join(build, "obj")
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP",
