@@ -39,6 +39,7 @@ include tools/gatesim.mk
 include tools/handoff.mk
 include mk/measure.mk
 include mk/eco_variant.mk
+include mk/checks.mk
 
 # ----------------------------------------------------------------------------
 # Landing checks
