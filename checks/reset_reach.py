@@ -1129,6 +1129,15 @@ KIND_TEXT = {
 }
 
 
+def collapse(names):
+    """Names with their indices starred, each with its count."""
+    counts = {}
+    for name in names:
+        key = re.sub(r"\[\d+\]", "[*]", name)
+        counts[key] = counts.get(key, 0) + 1
+    return [f"{key} ({count})" if count > 1 else key for key, count in sorted(counts.items())]
+
+
 def write_report(path, results, settings, log_lines):
     allows = settings.get("allow", [])
     used = [0] * len(allows)
@@ -1139,8 +1148,8 @@ def write_report(path, results, settings, log_lines):
         port = result["port"]
         counts = result["counts"]
         lines.append(f"port {port}")
-        lines.append(f"  asserted nets {result['asserted_nets']}, set or cleared by it: "
-                     f"{', '.join(result['forced']) or 'none'}")
+        lines.append(f"  asserted nets {result['asserted_nets']}, flops set or cleared by it: "
+                     f"{', '.join(collapse(result['forced'])) or 'none'}")
         lines.append(f"  elements in its reset {counts['in']}, outside {counts['out']}, "
                      f"synchronizer stages {counts['exempt']}")
         for kind in ("direct", "between"):
