@@ -67,7 +67,7 @@ ci:
 ci_step = { $(2); } > $(CI_LOG)/$(1).log 2>&1; echo $$? > $(CI_LOG)/$(1).status; \
           cat $(CI_LOG)/$(1).log
 
-CI_STEPS := 9
+CI_STEPS := 10
 
 ci-function:
 	@$(call ci_step,function,$(MAKE) --no-print-directory model && signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION) -j 4 --out $(BUILD)/signoff/ci-function)
@@ -77,7 +77,8 @@ ci-function:
 ci-runs:
 	@$(call ci_step,bench-runs,$(MAKE) --no-print-directory sim)
 
-# Synthesis, the layout through detailed routing with the placement and flow
+# Synthesis, the reset reach check of its netlist with the check's own
+# self-test, the layout through detailed routing with the placement and flow
 # gates, the early sign-off on the placed DEF, and the proofs of the
 # synthesized and the routed netlist against the RTL. A step that fails
 # leaves the later ones to fail on their missing inputs. The early sign-off
@@ -86,6 +87,8 @@ ci-runs:
 # that mode takes about 13 minutes.
 ci-implementation:
 	@$(call ci_step,synthesis,$(MAKE) --no-print-directory synth)
+	@$(call ci_step,reset-reach,$(MAKE) --no-print-directory reset-reach-selftest && \
+	    $(MAKE) --no-print-directory reset-reach)
 	@$(call ci_step,engine,$(MAKE) --no-print-directory sim-engine)
 	@$(call ci_step,equivalence,$(MAKE) --no-print-directory equivalence)
 	@$(call ci_step,placement,$(MAKE) --no-print-directory place)
@@ -130,6 +133,7 @@ signoff:
 	@rm -f $(SIGNOFF_STEPS)/*.status
 	@$(call signoff_step,model,$(MAKE) --no-print-directory model)
 	@$(call signoff_step,synthesis,$(MAKE) --no-print-directory synth)
+	@$(call signoff_step,reset-reach,$(MAKE) --no-print-directory reset-reach)
 	@$(call signoff_step,layout,$(MAKE) --no-print-directory flow-gate)
 	@$(call signoff_step,measurement,$(MAKE) --no-print-directory measure)
 	@$(call signoff_step,switch-ss,$(MAKE) --no-print-directory gatesim-switch GATESIM_CORNER=ss)

@@ -49,6 +49,8 @@ module ftu #(
     wire                 xio_core_rst;
     wire                 xio_io_rst;
     wire                 xreg_core_rst;
+    wire                 xio_core_rst_late;
+    wire                 xreg_core_rst_late;
     wire                 xreg_reg_rst;
     wire                 core_on_pll_b;
 
@@ -135,6 +137,8 @@ module ftu #(
         .xio_io_rst    (xio_io_rst),
         .xreg_core_rst (xreg_core_rst),
         .xreg_reg_rst  (xreg_reg_rst),
+        .xio_core_rst_late  (xio_core_rst_late),
+        .xreg_core_rst_late (xreg_core_rst_late),
         .core_on_pll_b (core_on_pll_b)
     );
 
@@ -269,6 +273,7 @@ module ftu #(
     ftu_egress u_egress (
         .core_clk   (core_clk),
         .core_rst   (xio_core_rst),
+        .core_rst_late (xio_core_rst_late),
         .beat_valid (beat_valid),
         .beat_data  (beat_data),
         .beat_ready (beat_ready),
@@ -297,6 +302,7 @@ module ftu #(
         .core_clk       (core_clk),
         .core_rst       (core_rst),
         .xreg_core_rst  (xreg_core_rst),
+        .xreg_core_rst_late (xreg_core_rst_late),
         .age_en         (age_en),
         .sample_en      (sample_en),
         .syn_only       (syn_only),

@@ -21,6 +21,8 @@ module ftu_clocking (
     output wire xio_io_rst,
     output wire xreg_core_rst,
     output wire xreg_reg_rst,
+    output wire xio_core_rst_late,
+    output wire xreg_core_rst_late,
     output wire core_on_pll_b
 );
 
@@ -93,6 +95,27 @@ module ftu_clocking (
         .rst_n_async (xreg_rst_n),
         .scan_mode   (scan_mode),
         .rst         (xreg_core_rst)
+    );
+
+    // Copies of the two crossing resets on the core side whose assertion is
+    // synchronized to the core clock. xio_core_rst and xreg_core_rst assert
+    // at any point of a core cycle, so logic outside their reset that
+    // combined them could take the assertion at different edges; the export
+    // handshake and the core side of the register crossing take these
+    // copies instead, which every flop sees at one edge. Their release
+    // follows that of the raw reset by two core edges.
+    ftu_sync u_xio_core_rst_late (
+        .clk (core_clk),
+        .rst (1'b0),
+        .d   (xio_core_rst),
+        .q   (xio_core_rst_late)
+    );
+
+    ftu_sync u_xreg_core_rst_late (
+        .clk (core_clk),
+        .rst (1'b0),
+        .d   (xreg_core_rst),
+        .q   (xreg_core_rst_late)
     );
 
     // Port resets

@@ -5,6 +5,7 @@
 module ftu_egress (
     input  wire         core_clk,
     input  wire         core_rst,
+    input  wire         core_rst_late,
     input  wire         beat_valid,
     input  wire [511:0] beat_data,
     output wire         beat_ready,
@@ -38,8 +39,14 @@ module ftu_egress (
     wire       write;
     wire [3:0] write_bin_next;
 
+    // The pointers take the reset as it asserts, together with the io side
+    // (Interface Specification, section 12). The handshake with the export,
+    // which stays out of this reset, and the storage write take the copy
+    // whose assertion is synchronized to the core clock, so that the export
+    // sees one view of it: a beat handed over while the pointers are already
+    // in reset is lost with the FIFO.
     assign full           = (write_gray == {~read_gray_core[3:2], read_gray_core[1:0]});
-    assign beat_ready     = ~core_rst & ~full;
+    assign beat_ready     = ~core_rst_late & ~full;
     assign write          = beat_valid & beat_ready;
     assign write_bin_next = write_bin + {3'b000, write};
 

@@ -15,6 +15,7 @@ module ftu_regs (
     input  wire        core_clk,
     input  wire        core_rst,
     input  wire        xreg_core_rst,
+    input  wire        xreg_core_rst_late,
     output wire        age_en,
     output wire        sample_en,
     output wire        syn_only,
@@ -131,15 +132,29 @@ module ftu_regs (
     // Core side (core_clk)
     // ------------------------------------------------------------------------
 
-    wire request_seen;
+    // The core side of the crossing takes the reset through the copy whose
+    // assertion is synchronized to the core clock, so that the request and
+    // acknowledge toggles enter reset at one edge and serve never sees one
+    // reset without the other. The request passes a third stage, so that a
+    // request toggle that the register side resets after the assertion
+    // reaches the comparison no earlier than that copy masks it.
+    wire request_sync_q;
+    reg  request_seen;
     wire on_pll_b;
 
     ftu_sync u_request_sync (
         .clk (core_clk),
-        .rst (xreg_core_rst),
+        .rst (xreg_core_rst_late),
         .d   (request_toggle),
-        .q   (request_seen)
+        .q   (request_sync_q)
     );
+
+    always @(posedge core_clk) begin
+        if (xreg_core_rst_late)
+            request_seen <= 1'b0;
+        else
+            request_seen <= request_sync_q;
+    end
 
     ftu_sync u_clock_sync (
         .clk (core_clk),
@@ -153,11 +168,11 @@ module ftu_regs (
     wire serve;
     wire write;
 
-    assign serve = (request_seen != ack_toggle) & ~core_rst;
+    assign serve = (request_seen != ack_toggle) & ~core_rst & ~xreg_core_rst_late;
     assign write = serve & held_we;
 
     always @(posedge core_clk) begin
-        if (xreg_core_rst)
+        if (xreg_core_rst_late)
             ack_toggle <= 1'b0;
         else
             ack_toggle <= ack_toggle ^ serve;
@@ -262,7 +277,7 @@ module ftu_regs (
     assert property (@(posedge reg_clk) disable iff (reg_hold)
         done |-> busy & !start);
 
-    assert property (@(posedge core_clk) disable iff (xreg_core_rst)
+    assert property (@(posedge core_clk) disable iff (xreg_core_rst_late)
         serve |=> !serve);
 
 endmodule
