@@ -579,7 +579,23 @@ Each clock crossing is reset when either of its domains is reset. Each side of a
 crossing has its own synchronizer of the combined pin reset, so both sides
 enter reset together, while a Gray pointer needs two edges of the reading clock
 to cross. The io sides of the FIFOs release only after the core side has
-released. After a core reset the scanner clears all 4,096 buckets before
+released.
+
+The io and reg resets assert at any point of a core cycle while the core clock
+runs. A register outside such a reset whose data logic took it, directly or
+through two registers of the reset, could take the assertion at an edge other
+than its neighbours' and see a state that never existed. So the core domain
+has a copy of each, ``xio_core_rst_late`` and ``xreg_core_rst_late``, made by a
+two-flop synchronizer on the core clock, which asserts two or three core edges
+after the pin falls and releases two edges after the raw reset. The export's
+handshake with the egress FIFO (``beat_ready`` and the FIFO's write) and the
+core side of the register crossing (its request and acknowledge toggles and
+``serve``) take the copy; the FIFO pointers keep the raw reset. The request
+passes a third core-clock stage, so that a request toggle that the register
+side resets after the assertion reaches ``serve`` no earlier than the copy masks
+it. The reset reach check (section 10.3) holds the netlist to this rule.
+
+After a core reset the scanner clears all 4,096 buckets before
 ``desc_ready`` rises, because SRAM contents are undefined at power-up and a
 core reset must lose every bucket. What each
 reset loses, and each reset's minimum length, are given in the Interface
@@ -936,6 +952,13 @@ The following checks stand outside the testbench:
   final netlists, and measures coverage and mutants.
 * A short four-state simulation checks that no control output is unknown after
   reset.
+* The reset reach check reads the synthesized netlist and the cells' Liberty
+  functions and fails where an asynchronously asserted reset reaches a flop,
+  clock gate or macro input outside that reset, directly or through two or more
+  registers that take it in their data logic, unless an entry of its settings
+  allows the finding with a reason (FIFO storage, registers read only under a
+  valid that the reset clears, everything under ``rst_core_n``, which keeps
+  nothing).
 * A scan shift simulation passes a pattern through every chain, including a
   capture with ``rst_core_n`` low.
 * A scan entry test with both PLLs stopped and a random clock-mux state follows

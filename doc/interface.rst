@@ -163,7 +163,8 @@ In functional operation ``scan_mode`` and ``scan_en`` are 0. The top module is
 ==================
 
 A beat transfers on a rising clk_io edge at which ``desc_valid`` and
-``desc_ready`` are both high. ``desc_data`` holds two 384-bit slots, slot 0 in
+``desc_ready`` are both high. The source may change or withdraw a beat that has
+not transferred. ``desc_data`` holds two 384-bit slots, slot 0 in
 bits 383 to 0 and slot 1 in bits 767 to 384. The slot layout is given below,
 counted from bit 0 of the slot.
 
@@ -199,7 +200,8 @@ Each present slot is one descriptor. A beat with neither slot present is
 accepted and ignored. Descriptors are processed in order, slot 0 before slot 1
 and beats in their order of transfer. This processing order numbers the
 descriptors for sampling and orders their updates. Timestamps must not decrease
-in processing order, because they are chip time. The block does not check it.
+in processing order, except where chip time wraps from 2^32 - 1 to 0. The block
+does not check it.
 
 The ingress FIFO holds 8 beats. ``desc_ready`` is low while the FIFO is full,
 while either side of the io crossing is in reset, and after a core reset until
@@ -470,16 +472,22 @@ The scanner runs the following sweeps:
   rate. When its last operation is written, ``STATUS.READY`` is set, and
   ``desc_ready`` may rise once READY has crossed to the io side. The sweep takes
   at least two core cycles for each bucket of a bank, 1,024 core cycles at
-  8 banks.
+  8 banks. ``desc_ready`` rises within 2 core cycles for each bucket of a bank
+  plus 100 core cycles and 100 ns after ``rst_core_n`` and ``rst_io_n`` have both
+  risen.
 * While ``CONTROL.AGE_EN`` is 1 it runs AGE sweeps continuously, one step every
-  ``SCAN_INTERVAL`` core cycles (values below 2 act as 2). When ``AGE_EN`` is
+  ``SCAN_INTERVAL`` core cycles (values below 2 act as 2). A new
+  ``SCAN_INTERVAL`` applies from the step after the wait in progress. When ``AGE_EN`` is
   cleared no further AGE step starts. Whether a sweep resumes or restarts when
   ``AGE_EN`` is set again is free.
 * A write of 1 to ``FLUSH.START`` while no flush is busy starts a FLUSH sweep
   from address 0 at full rate. An AGE sweep in progress is abandoned and
   restarts from address 0 after the flush. ``FLUSH.BUSY`` reads 1 until every
   engine has completed the sweep's last operation, at which time its records
-  are in the record queues. A START while busy is ignored.
+  are in the record queues. A START while busy is ignored. A START before
+  ``STATUS.READY`` is set is ignored. A flush without traffic and with
+  ``exp_ready`` high ends within 2 core cycles for each bucket of a bank, plus 2
+  core cycles for every 3 records it exports, plus 1.5 us.
 
 A sweep visits every bucket within the number of buckets in a bank times
 65,535 core cycles, unless export backpressure holds it. An idle bucket is
@@ -489,7 +497,8 @@ and no bucket becomes idle, so software issues a flush on an idle port.
 ``STATUS.IDLE`` is 1 when the ingress FIFO's core side is empty, no descriptor is
 between the FIFO read and the engines, and every engine's coalescing queue and
 RMW pipeline hold no update. Scan operations do not count, so IDLE also rises
-while aging runs. Software waits for IDLE before a flush that must catch all
+while aging runs. IDLE is 1 from 20 core cycles after the last descriptor
+transferred. Software waits for IDLE before a flush that must catch all
 traffic.
 
 9 Records and export
@@ -580,7 +589,10 @@ them, and the order between engines is free.
 Beats pass an 8-beat egress FIFO to the clk_io side. A beat transfers on a rising
 clk_io edge at which ``exp_valid`` and ``exp_ready`` are both high. While
 ``exp_valid`` is high and ``exp_ready`` low, ``exp_valid`` and ``exp_data`` hold,
-unless a reset withdraws the beat (section 12).
+unless a reset withdraws the beat (section 12). The egress side holds 9 beats,
+the 8 of the FIFO and the beat on offer at ``exp_valid``. With the port free and
+nothing else queued, a record leaves within 60 core cycles and 10 clk_io cycles
+after its descriptor transferred.
 
 10 Registers
 ============
@@ -618,7 +630,7 @@ table below.
      - SAMPLE
      - RW
      - 0
-     - [4:0] SHIFT, values above 16 act as 16
+     - [4:0] SHIFT, values above 16 act as 16 and read back as written
    * - 0x0C
      - TIMEOUT
      - RW
@@ -628,7 +640,7 @@ table below.
      - SCAN_INTERVAL
      - RW
      - 0x100
-     - [15:0] core cycles between AGE steps
+     - [15:0] core cycles between AGE steps, read back as written
    * - 0x14
      - FLUSH
      - write [0] START, read [0] BUSY
@@ -670,7 +682,8 @@ core runs on pll_b, taken from the clock mux's state. ``STATUS.IDLE`` is defined
 in section 8. The counters are 32 bits wide, wrap, and are not cleared by a
 read. A counter read returns its value at one core cycle between the start of
 the access and its ``reg_ack``, and counts that are read while traffic flows
-lag the ports by the descriptors, records and samples in flight.
+lag the ports by the descriptors, records and samples in flight, at most what
+the two FIFOs hold.
 
 11 Throughput figure
 ====================
@@ -678,7 +691,8 @@ lag the ports by the descriptors, records and samples in flight.
 The workload runs print ``FIGURE desc_per_kcycle N``, and N must be at least
 1,000 for uniformly hashed flows and for one hot flow, in fast and in slow mode.
 In those runs the source offers two present slots every clk_io cycle and
-``exp_ready`` is held high.
+``exp_ready`` is held high. Uniformly hashed flows range from a fixed set to a
+new flow in every descriptor, and the figure holds at every sampling setting.
 
 N is the number of descriptors accepted at the descriptor port in the steady
 window, times 1,000, divided by the rising edges of the selected PLL clock in
@@ -697,10 +711,15 @@ the resets directly.
 
 The io crossing (both FIFOs) is reset while ``rst_io_n`` or ``rst_core_n`` is
 low, and the register crossing while ``rst_reg_n`` or ``rst_core_n`` is low. Both
-sides of a crossing enter reset together, at their first clock edge after the
+sides of each FIFO enter reset together, at their first clock edge after the
 assertion (the core side under ``rst_core_n`` at the first edge after its clock
-restarts). The io and reg sides release only after the core side has released,
-so no stale pointer is seen and no FIFO word is read twice.
+restarts). The logic of the core domain that stays out of the io or reg reset
+sees it through a copy synchronized to the core clock, so that all of it takes
+the assertion at one edge, two or three core edges after the pin falls: the
+export's handshake with the egress FIFO, and the core side of the register
+crossing, whose request and acknowledge toggles enter reset together there. The
+io and reg sides release only after the core side has released, so no stale
+pointer is seen and no FIFO word is read twice.
 
 What each reset does alone is given in the table below.
 
@@ -720,7 +739,8 @@ What each reset does alone is given in the table below.
        ``desc_ready`` stays low until READY has crossed, and ``exp_valid``
        until the io crossing has released. A register access is not
        acknowledged until the core is out of reset, and a request still held
-       then is served with reset values.
+       then is served after the reset: a write takes effect on the reset
+       values, and a read returns them.
    * - ``rst_io_n``
      - descriptors accepted but not yet read by the core, beats not yet sent
      - buckets, queues, records not yet in the egress FIFO, configuration,
@@ -737,7 +757,10 @@ While ``rst_core_n`` is low with ``scan_mode`` 0, the core clock is stopped.
 After release the core stays in reset for 16 core edges and then runs the CLEAR
 sweep. Of the descriptors accepted before a reset of the io side alone, the
 core processes a prefix in processing order and loses the rest. Records counted in ``RECORD_COUNT`` but lost in the egress
-FIFO by an io reset are not sent again.
+FIFO by an io reset are not sent again. An io reset loses at most the ingress
+FIFO's 8 beats (16 descriptors) and 12 beats on the egress side (36 records or
+12 samples): the 9 that it holds (section 9) and up to 3 that the export hands
+over before it sees the reset.
 
 All three resets together lose everything that each loses alone. They may be
 released in any order, and the ports stay as the table gives until every

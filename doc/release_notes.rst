@@ -288,7 +288,10 @@ check holds them equal to the built ones.
 5 Release 1.4
 =============
 
-Release 1.4 is commit f6f9ffe and is signed off. It put 62 clusters of spare
+Release 1.4 is commit f6f9ffe. It is not signed off: the sign-off command
+gives SIGNOFF PASS, but ``make signoff`` exits non-zero because the switching
+simulations fail on their leaf-pulse check (pending row
+``switch-leaf-pulse``). It put 62 clusters of spare
 cells into the base (2,328 cells, 308.9 um2, 1.88% of the standard-cell area)
 and a scripted metal-only ECO stage (``make eco``) with a sign-off
 configuration of its own, ``signoff/ftu_eco.toml``, and changed no RTL. One of
@@ -413,9 +416,12 @@ patch ``eco/syn_only.patch``, which make applies to a copy.
 
 .. release-1.5-verdicts
 
-Release 1.5 is signed off by one ``make signoff`` from a fresh clone of
-4d0f0ea and the release run of the ECO configuration on the same checkout
-(run full8, section 6.1).
+Release 1.5 is not signed off: the sign-off command gives SIGNOFF PASS for the
+base and the ECO and in the release run, but ``make signoff`` exits non-zero
+because the switching simulations fail on their leaf-pulse check (pending row
+``switch-leaf-pulse``); its verdicts come from one ``make signoff`` from a fresh
+clone of 4d0f0ea and the release run of the ECO configuration on the same
+checkout (run full8, section 6.1).
 
 6.1 Verdicts
 ------------
