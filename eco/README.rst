@@ -140,7 +140,12 @@ The change lists of the project are given in the table below.
      - Release 1.5: the ``CONTROL.SYN_ONLY`` register on a spare core flop,
        on a scan chain, its read-back, and the sampler gate with the SYN
        flag repeated from the hash's H1 stage (Architecture, section 12).
-       Its RTL, model and bench change is ``syn_only.patch``.
+       Its RTL, model and bench change is ``syn_only.patch``. Since
+       ``SYN_ONLY`` is in ``rtl/`` and ``tb/`` and the layout is built with
+       it, both files stay here outside the build and CI: they apply and run
+       at commit 4d0f0ea (release 1.5), and ``syn_only.patch`` no longer
+       applies to the present sources. So do ``syn_only_mutants/`` and
+       ``views/syn_only/``.
    * - ``bad_kind.eco``
      - 100 ``maj`` cells, where the base holds one a cluster (62); the stage
        must stop on the count.
@@ -212,6 +217,6 @@ also builds the hand-off views from the variant in
 holds the committed views to them: the base's LEF, since a metal-only change
 moves no pin, and the ECO's own timing abstracts in ``views/NAME/``, since
 its new wires couple into port paths. ``make signoff`` runs
-``make eco-signoff`` for each ECO of ``ECO_SIGNOFF`` (``syn_only`` by
-default) after the base's steps, so that one run rebuilds and signs off the
+``make eco-signoff`` for each ECO of ``ECO_SIGNOFF`` (none by default)
+after the base's steps, so that one run rebuilds and signs off the
 base and its ECOs.

@@ -12,7 +12,8 @@ include = ["signoff/ftu.limits.toml", "signoff/ftu.settings.toml"]
 design  = "build/eco/$eco/src/design.json"
 
 # The change's name: signoff run signoff/ftu_eco.toml -D eco=NAME judges
-# the variant that make eco-signoff ECO=NAME builds.
+# the variant that make eco-signoff ECO=NAME builds. The default, syn_only,
+# is release 1.5's ECO, which runs at commit 4d0f0ea (eco/README.rst).
 [vars]
 eco = "syn_only"
 
