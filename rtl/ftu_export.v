@@ -114,20 +114,30 @@ module ftu_export #(
 
     // Records are chosen one cycle and taken the next, so the engines see a
     // registered rec_ready. An engine being taken from is left out of the
-    // choice, because its queue head is about to change.
+    // round-robin choice, because its queue head is about to change.
+    //
+    // A place that the round-robin choice leaves empty goes to an engine
+    // being taken from, on the chance that it holds a second record, so that
+    // one busy engine is not limited to a record every second cycle. That
+    // place is always the last of its choice. If the engine turns out empty
+    // when it is to be taken, the place is missed: rec_ready stays low, and
+    // the record written into the fill slot lies past the count.
     reg  [BANKS-1:0]     grant [0:2];
     reg  [1:0]           take_count;
+    reg  [BANKS-1:0]     again;
     reg  [BANKS-1:0]     upper;
 
     wire [BANKS-1:0]     take     = grant[0] | grant[1] | grant[2];
     wire [BANKS-1:0]     eligible = rec_valid & ~take;
+    wire                 missed   = |(again & ~rec_valid);
+    wire [1:0]           landing  = take_count - {1'b0, missed};
 
     // Records land a cycle after the choice, into the beat as it is then.
     // None are chosen to land in a beat that may leave at that edge, so the
     // landing slots depend on registers alone. A beat that leaves takes no
     // landing records with it, so after it the room is three, and beat_ready
     // only selects that at the end.
-    wire [1:0]           stay_count  = fill_count + take_count;
+    wire [1:0]           stay_count  = fill_count + landing;
     wire                 timer_clear = load_records | (fill_count == 2'd0);
     wire [3:0]           next_timer  = timer_clear ? 4'd0 : (fill_timer == 4'd15) ? fill_timer : fill_timer + 1'b1;
     wire                 stay_timer  = (fill_count != 2'd0) & (fill_timer >= 4'd14);
@@ -188,6 +198,18 @@ module ftu_export #(
     reg  [BANKS-1:0]   third;
     reg  [1:0]         chosen_count;
 
+    // The extra place follows the places of the choice. Its engine is the
+    // one in the earliest place being taken, so that it moves round with
+    // the grants.
+    wire [BANKS-1:0] held_one   = grant[0] & rec_valid;
+    wire [BANKS-1:0] held_two   = grant[1] & rec_valid;
+    wire [BANKS-1:0] held_three = grant[2] & rec_valid;
+    wire [BANKS-1:0] held       = (held_one != {BANKS{1'b0}}) ? held_one : (held_two != {BANKS{1'b0}}) ? held_two : held_three;
+    wire             extra_one   = room_one & ~total_one;
+    wire             extra_two   = room_two & total_one & ~total_two;
+    wire             extra_three = room_three & total_two & ~total_three;
+    wire             extra       = (held != {BANKS{1'b0}}) & (extra_one | extra_two | extra_three);
+
     always @(*) begin
         for (i = 0; i < BANKS; i = i + 1) begin
             if (upper[i]) begin
@@ -211,10 +233,14 @@ module ftu_export #(
             chosen_count = 2'd0;
     end
 
-    // The next order starts after the last engine taken, which holds the
-    // highest place among the grants. An all-clear upper gives the same
-    // order as all set.
-    wire [BANKS-1:0] last_taken = (grant[2] != {BANKS{1'b0}}) ? grant[2] : (grant[1] != {BANKS{1'b0}}) ? grant[1] : grant[0];
+    // The next order starts after the last engine taken in round-robin
+    // order, which holds the highest such place among the grants; the extra
+    // place does not move it. An all-clear upper gives the same order as
+    // all set.
+    wire [BANKS-1:0] order_two   = grant[2] & ~again;
+    wire [BANKS-1:0] order_one   = grant[1] & ~again;
+    wire [BANKS-1:0] order_taken = take & ~again;
+    wire [BANKS-1:0] last_taken  = (order_two != {BANKS{1'b0}}) ? order_two : (order_one != {BANKS{1'b0}}) ? order_one : grant[0];
     reg  [BANKS-1:0] next_upper;
 
     always @(*) begin
@@ -229,25 +255,27 @@ module ftu_export #(
             grant[2] <= {BANKS{1'b0}};
         end
         else begin
-            grant[0] <= first;
-            grant[1] <= second;
-            grant[2] <= third;
+            grant[0] <= first | (held & {BANKS{extra_one}});
+            grant[1] <= second | (held & {BANKS{extra_two}});
+            grant[2] <= third | (held & {BANKS{extra_three}});
         end
     end
 
     always @(posedge clk) begin
         if (rst) begin
             take_count <= 2'd0;
+            again      <= {BANKS{1'b0}};
             upper      <= {BANKS{1'b1}};
         end
         else begin
-            take_count <= chosen_count;
-            if (|take)
+            take_count <= chosen_count + {1'b0, extra};
+            again      <= held & {BANKS{extra}};
+            if (|order_taken)
                 upper <= next_upper;
         end
     end
 
-    assign rec_ready = take;
+    assign rec_ready = take & (~again | rec_valid);
 
     // ------------------------------------------------------------------------
     // Beat fill
@@ -305,6 +333,8 @@ module ftu_export #(
     take_valid  : assert property (@(posedge clk) disable iff (rst) (rec_ready & ~rec_valid) == {BANKS{1'b0}});
     beat_held   : assert property (@(posedge clk) disable iff (rst) beat_valid & ~beat_ready |=> beat_valid);
     queue_bound : assert property (@(posedge clk) disable iff (rst) sample_count <= 3'd4);
+    again_one   : assert property (@(posedge clk) disable iff (rst) $onehot0(again));
+    again_last  : assert property (@(posedge clk) disable iff (rst) again != {BANKS{1'b0}} |-> take_count != 2'd0 && again == grant[take_count - 2'd1]);
 
     generate
         for (b = 0; b < BANKS; b = b + 1) begin : g_check
