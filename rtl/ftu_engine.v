@@ -44,7 +44,8 @@ module ftu_engine #(
     localparam       MACROS           = 16 / BANKS;
     localparam       MACRO_BITS       = BW - 8;
     localparam       DEPTH            = 8;
-    localparam [2:0] RECORDS          = 3'd4;
+    localparam [2:0] RECORDS          = 3'd6;
+    localparam [2:0] RECORD_LAST      = RECORDS - 3'd1;
     localparam       RECORD_BITS      = 2 + BW + 127;
 
     localparam [1:0] KIND_AGE         = 2'd0;
@@ -113,8 +114,8 @@ module ftu_engine #(
 
     // record queue
     reg  [RECORD_BITS-1:0] record_entry  [0:RECORDS-1];
-    reg  [1:0]            record_head;
-    reg  [1:0]            record_tail;
+    reg  [2:0]            record_head;
+    reg  [2:0]            record_tail;
     reg  [2:0]            record_count;
     reg  [2:0]            record_credits;
 
@@ -455,16 +456,16 @@ module ftu_engine #(
 
     always @(posedge gated_clk) begin
         if (rst) begin
-            record_head    <= 2'd0;
-            record_tail    <= 2'd0;
+            record_head    <= 3'd0;
+            record_tail    <= 3'd0;
             record_count   <= 3'd0;
             record_credits <= RECORDS;
         end
         else begin
             if (record_pop)
-                record_head <= record_head + 2'd1;
+                record_head <= (record_head == RECORD_LAST) ? 3'd0 : record_head + 3'd1;
             if (record_push)
-                record_tail <= record_tail + 2'd1;
+                record_tail <= (record_tail == RECORD_LAST) ? 3'd0 : record_tail + 3'd1;
             record_count   <= record_count + {2'd0, record_push} - {2'd0, record_pop};
             record_credits <= record_credits
                             - {2'd0, issue_any}
@@ -527,6 +528,8 @@ module ftu_engine #(
     assert property (@(posedge clk) disable iff (rst) {1'b0, record_count} + {1'b0, record_credits} <= {1'b0, RECORDS});
     assert property (@(posedge clk) disable iff (rst) issue_any |-> record_credits != 3'd0);
     assert property (@(posedge clk) disable iff (rst) rec_valid && !rec_ready |=> rec_valid && $stable(rec_data));
+    assert property (@(posedge clk) disable iff (rst) record_count <= RECORDS && record_credits <= RECORDS);
+    assert property (@(posedge clk) disable iff (rst) record_head <= RECORD_LAST && record_tail <= RECORD_LAST);
 
     // fixed latency from an idle engine, unless a reset came between
     wire latency_start = upd_valid
