@@ -199,12 +199,9 @@ module ftu_export #(
     reg  [1:0]         chosen_count;
 
     // The extra place follows the places of the choice. Its engine is the
-    // one in the earliest place being taken, so that it moves round with
-    // the grants.
-    wire [BANKS-1:0] held_one   = grant[0] & rec_valid;
-    wire [BANKS-1:0] held_two   = grant[1] & rec_valid;
-    wire [BANKS-1:0] held_three = grant[2] & rec_valid;
-    wire [BANKS-1:0] held       = (held_one != {BANKS{1'b0}}) ? held_one : (held_two != {BANKS{1'b0}}) ? held_two : held_three;
+    // one in the first place being taken, which moves round with the
+    // grants; a missed place is always alone, so it is left out.
+    wire [BANKS-1:0] held        = grant[0] & rec_valid;
     wire             extra_one   = room_one & ~total_one;
     wire             extra_two   = room_two & total_one & ~total_two;
     wire             extra_three = room_three & total_two & ~total_three;
