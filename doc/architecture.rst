@@ -914,12 +914,17 @@ The testbench runs are listed below. Together they stay within twelve runs and
      - Content
    * - Workload, uniform flows, fast and slow
      - two present slots every clk_io cycle, ``exp_ready`` high, prints the
-       throughput figure and gives the activity for power
+       throughput figure over the window of the Interface Specification,
+       section 11, and gives the activity for power (fast); the slow run adds
+       a phase with a new flow in every descriptor without sampling and one
+       with every descriptor sampled
    * - Workload, one hot flow, fast and slow
      - as above, with every descriptor in one flow
    * - Collisions
      - flows colliding on a few buckets, two flows alternating on one bucket,
-       random backpressure on both buses
+       random backpressure on both buses; then, in fast mode, a new flow in
+       every descriptor without sampling and with every descriptor sampled,
+       each printing its throughput figure
    * - Aging
      - short scan interval, a pause in traffic followed by a jump in time, an
        update and a scan of one bucket across a last_seen boundary
