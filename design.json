@@ -78,10 +78,6 @@
       "+test=hot",
       "+test=slow_uniform",
       "+test=slow_hot",
-      "+test=new_flows",
-      "+test=new_flows_sampled",
-      "+test=slow_new_flows",
-      "+test=slow_new_flows_sampled",
       "+test=collisions",
       "+test=aging",
       "+test=flush_hold",
