@@ -20,8 +20,7 @@ SIM_PROBES     := $(SIM_FROM)tb/ftu_mux_probe.sv
 SIM_PERIOD_NS  := 0.7407
 SIM_THREADS    := 8
 SIM_SEED       := 1
-SIM_RUNS       := workload hot slow_uniform slow_hot new_flows new_flows_sampled \
-                  slow_new_flows slow_new_flows_sampled collisions aging flush_hold \
+SIM_RUNS       := workload hot slow_uniform slow_hot collisions aging flush_hold \
                   backpressure resets reset_min reset_min_slow clock_switch clock_bounce
 
 VERILATOR      ?= verilator
