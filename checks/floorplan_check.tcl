@@ -140,7 +140,7 @@ set start  [expr {100.0 * ($setting(CELL_AREA_RECORDED) + $macro_area) / $core_u
 set placed [expr {100.0 * ($logic_area + $tap_area + $macro_area) / $core_um2}]
 set growth [expr {$logic_area / $setting(CELL_AREA_RECORDED)}]
 verdict utilization [expr {abs($start - $target(utilization)) <= 0.5 && $growth >= 0.9 && $growth <= 1.4}] \
-    [format "synthesized %.2f%%, placed %.2f%% (cells %.0f, taps %.0f, macros %.0f um2), cells %.2f times the recorded area" \
+    [format "synthesized at RTL freeze %.2f%%, placed %.2f%% (cells %.0f, taps %.0f, macros %.0f um2), cells %.2f times the recorded area" \
         $start $placed $logic_area $tap_area $macro_area $growth]
 
 # ----------------------------------------------------------------------------

@@ -38,9 +38,11 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 # Outline
 # ----------------------------------------------------------------------------
 
-# Recorded from the synthesized netlist by outline.tcl, for cells and macros
-# filling 63% of a 3:2 core. The floorplan stops when the netlist has moved away.
+# Recorded from the synthesized netlist by outline.tcl at RTL freeze, for cells
+# and macros filling 63% of a 3:2 core; the outline is fixed since. The
+# floorplan stops when the netlist's cells leave the band around that area.
 export CELL_AREA_RECORDED   = 13221.4
+export CELL_AREA_BAND       = 0.9 1.1
 export CORE_UTILIZATION_PCT = 63
 export CORE_ASPECT          = 1.5
 export DIE_AREA             = 0 0 194.346 290.520

@@ -24,10 +24,12 @@ if {$macro_master eq ""} {
     error "outline: the netlist holds no macro"
 }
 
-# Core for the target utilization at the target aspect
+# Core for the target utilization at the target aspect, from the cell area
+# recorded at RTL freeze: the outline is fixed since, and a netlist changed
+# after the freeze only moves the utilization.
 set utilization [expr {$::env(CORE_UTILIZATION_PCT) / 100.0}]
 set aspect      $::env(CORE_ASPECT)
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
+set core_area   [expr {($::env(CELL_AREA_RECORDED) + $macro_area) / $utilization}]
 
 foreach lib [[ord::get_db] getLibs] {
     if {[$lib findSite $::env(PLACE_SITE)] ne "NULL"} {
@@ -65,19 +67,22 @@ set height [expr {$rows * $row_height}]
 
 set width_um  [expr {$width / double($dbu)}]
 set height_um [expr {$height / double($dbu)}]
-set computed  [expr {100.0 * ($cell_area + $macro_area) * $dbu * $dbu / ($width * $height)}]
+set computed  [expr {100.0 * ($::env(CELL_AREA_RECORDED) + $macro_area) * $dbu * $dbu / ($width * $height)}]
 
 # Recorded outline
 lassign $::env(CORE_AREA) lx ly ux uy
 set recorded_width  [expr {$ux - $lx}]
 set recorded_height [expr {$uy - $ly}]
 set recorded [expr {100.0 * ($cell_area + $macro_area) / ($recorded_width * $recorded_height)}]
+set growth   [expr {$cell_area / $::env(CELL_AREA_RECORDED)}]
+lassign $::env(CELL_AREA_BAND) growth_min growth_max
 
 puts "Outline"
 puts [format "  cell area          %10.1f um2 (recorded %s)" $cell_area $::env(CELL_AREA_RECORDED)]
 puts [format "  macro area         %10.1f um2" $macro_area]
-puts [format "  computed core      %10.3f x %.3f um, %.2f%%" $width_um $height_um $computed]
-puts [format "  recorded core      %10.3f x %.3f um, %.2f%%" $recorded_width $recorded_height $recorded]
+puts [format "  computed core      %10.3f x %.3f um, %.2f%% with the recorded cell area" $width_um $height_um $computed]
+puts [format "  recorded core      %10.3f x %.3f um, %.2f%% with this netlist's, %.3f times the recorded cell area" \
+    $recorded_width $recorded_height $recorded $growth]
 
 set report [open $::env(REPORTS_DIR)/outline.rpt w]
 puts $report [format "cell_area_um2       %.1f" $cell_area]
@@ -91,7 +96,10 @@ close $report
 if {abs($recorded_height / $recorded_width - $aspect) > 0.01} {
     error "outline: recorded core is not $aspect high for 1 wide"
 }
-if {abs($recorded - $::env(CORE_UTILIZATION_PCT)) > 1.0} {
-    error [format "outline: the recorded core gives %.2f%% against %s%%; record CORE_AREA 0 0 %.3f %.3f and CELL_AREA_RECORDED %.1f" \
-        $recorded $::env(CORE_UTILIZATION_PCT) $width_um $height_um $cell_area]
+if {abs($width_um - $recorded_width) > 0.001 || abs($height_um - $recorded_height) > 0.001} {
+    error [format "outline: the recorded cell area gives a core of %.3f x %.3f um, not the recorded CORE_AREA" $width_um $height_um]
+}
+if {$growth < $growth_min || $growth > $growth_max} {
+    error [format "outline: this netlist's cells are %.3f times the recorded area, outside %s to %s; the outline fixed at RTL freeze no longer fits it" \
+        $growth $growth_min $growth_max]
 }
