@@ -156,7 +156,7 @@ the FIFO only while every queue has room for the descriptor being read and for
 every descriptor between the FIFO and the engines (at most four), so a queue
 never overflows.
 
-An engine reserves an entry of its 4-entry record queue when it issues an RMW,
+An engine reserves an entry of its 6-entry record queue when it issues an RMW,
 for an update and for a scan operation alike, and holds the issue while none is
 free. With one issue every two cycles and three edges from issue to E7, at most
 two reservations are outstanding. A reservation is returned at E7 when the RMW
@@ -191,7 +191,13 @@ backpressure does not hold the sweep.
 Records and samples meet in the export unit. The packer takes up to three
 records a cycle from the engines' record queues, round robin, fills a beat and
 sends it when it holds three records or 16 cycles after its first record was
-taken. Sampled descriptors wait in a 4-entry queue and take a whole beat each.
+taken. Records are chosen in one cycle and taken in the next, so an engine
+being taken from is left out of the round robin; a place that the round robin
+leaves empty goes to the engine in the first place being taken, in case it
+holds a second record, so that one busy engine is not held to a record every
+second cycle. If that engine turns out to have none, the place is missed and
+the beat counts one record fewer. The packer sends a records beat at most every
+second core cycle. Sampled descriptors wait in a 4-entry queue and take a whole beat each.
 Records are never dropped. A sample that finds its queue full is dropped and
 counted.
 
@@ -222,7 +228,8 @@ while the io side keeps its rate.
      - 0.5 RMW a cycle, two updates each
    * - Export, collision records
      - 0.45 G beats/s (one record a descriptor, three a beat)
-     - 1.0 G beats/s
+     - 0.675 G beats/s, the packer's (a records beat at most every second core
+       cycle; 0.4 G beats/s in slow mode against 0.27 demanded)
 
 The ingress FIFO is 8 beats deep, which keeps the core reading across the
 pointer round trip. The core takes a beat in two core cycles (1.48 ns). A
@@ -233,6 +240,12 @@ the freed entry is seen by the io side after at most three clk_io cycles
 When every descriptor is sampled (``SAMPLE.SHIFT`` = 0), samples alone ask for
 1.35 G beats/s. Records and samples then alternate, so records keep at least
 0.5 G beats/s, and the samples that do not fit are dropped and counted.
+
+With a new flow in every descriptor each descriptor makes a record, and the
+records of one bank come in bursts. Each engine's 6-entry record queue, of
+which RMWs in flight reserve at most two, absorbs the bursts, so that an engine
+rarely holds its issue for want of a record entry, and the dispatcher does not
+stop the FIFO reads for every bank (section 3.3).
 
 4 Units
 =======

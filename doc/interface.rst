@@ -429,7 +429,7 @@ flags. The engine behaves as follows:
   cycles. A read of the bucket that the previous RMW is still writing sees the
   newer value.
 * An RMW, for an update or a scan operation, reserves an entry of the engine's
-  4-entry record queue when it issues, and does not issue while none is free.
+  6-entry record queue when it issues, and does not issue while none is free.
 * A scan operation (section 8) takes a cycle in which the engine has no update
   to issue. After waiting 32 cycles it takes the next read slot regardless.
 * Without contention an update is written at most 10 core cycles after its
@@ -580,7 +580,8 @@ the table below, and every bit not listed is 0.
 
 Record slots fill from slot 0, and an unused slot is all zero. The packer takes
 up to three records a core cycle from the engines' record queues, round robin,
-into the beat it is filling. It sends the beat when it holds three records or
+into the beat it is filling; a place that the round robin leaves empty may take
+a second record from an engine that it is taking from. It sends the beat when it holds three records or
 16 core cycles after its first record was taken. When a records beat and a
 sample are both ready, they alternate. Records are never dropped, except by a
 reset (section 12). Records of one engine leave in the order the engine produced
