@@ -1222,10 +1222,12 @@ descriptor that the sampler selects is sampled only if its SYN flag
 (tcp_flags bit 1, descriptor bit 369) is set, so a SYN flood can be watched
 at line rate without filling the export bus with samples. The change is
 made on the release 1.4 base in the metal layers alone, with the spare cells
-of section 11. The committed RTL, bench and model stay those of release 1.4,
-so that make rebuilds the base. The release 1.5 RTL, model and bench are a
-patch that make applies to a copy, and the ECO is a change list on the base's
-routed database.
+of section 11. The release 1.5 RTL, model and bench are a patch that make
+applies to a copy, and the ECO is a change list on the base's routed
+database; both run at commit 4d0f0ea. From release 1.6 the register and the
+sampler gate of section 12.1 are in the RTL and the bench, the layout is built
+with them, and the reference model takes them from ``model/syn_only.patch``.
+Sections 12.2 to 12.6 describe the ECO of release 1.5.
 
 12.1 RTL change
 ---------------

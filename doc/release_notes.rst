@@ -578,10 +578,6 @@ them in short.
   small test with the synchronizer alone did not show it, and the four-state
   simulator passed the same bench. The bench waits for the end of a reset by
   time instead, with a comment giving the reason.
-* The locked bench's throughput window opens after 600 descriptors and
-  holds 8,000, shorter than the Interface Specification's section 11 asks
-  (1,000 and 10,000). The locked bench is not changed, and release 1.5's
-  SYN_ONLY phases use the specification's window.
 * Release 1.5's timing abstracts differ from release 1.4's on
   ``desc_data[560]`` (setup constraint +9.8 ps, hold -8.1 ps at SS) and
   ``scan_in[16]`` (setup +4.6 ps at SS), because new wires of the ECO's SYN

@@ -325,6 +325,24 @@ edges above the derated capacity (the router had free tracks on each).
      - base's
      - router 0, deck 0
      - 111.2 mW (ECO, longer workload run); base's DEF md5 of r09c
+   * - r12a
+     - 03aa9e2
+     - detailed route (``SYN_ONLY`` in the RTL, reset copies)
+     - +23.6
+     - 0
+     - +7.6
+     - 9
+     - router 0
+     - 85,277 cells synthesized, 69.5% utilization
+   * - r12b
+     - 0b8189f (release 1.6)
+     - detailed route (and the throughput repair)
+     - +35.3
+     - 0
+     - +8.2
+     - 18
+     - router 0
+     - 89,969 cells synthesized, 70.6% utilization
 
 2 Records
 =========
@@ -380,6 +398,11 @@ edges above the derated capacity (the router had free tracks on each).
 
 * full8_signoff.rst: ``make signoff`` (base, then ECO) and the ECO
   configuration's release run of release 1.5 from a clean checkout.
+
+* r12_repair_layouts.rst: the reset reach check before and after the reset
+  copies, the throughput before and after the packer's extra place and the
+  6-entry record queues, and the layouts of the repaired RTL (r12a, r12b),
+  with the outline kept for the grown netlist.
 
 runs/signoff.csv holds the main figures of full8, the base's (``ftu``) and
 the ECO's (``ftu_eco``), written by the sign-off command with ``--record``.
