@@ -19,7 +19,10 @@ functional change would take. Row L6 is the release 1.5 change, made as a
 metal-only ECO; its plan (Architecture, section 12) was reviewed once before
 the patch by a reviewer who had no part in it, hunting faults in ordinary
 operation, at limits and mode changes, and against the timing budget, and
-rows L6a to L6f are that review's findings. No requirement was eased. The findings are listed in the table below
+rows L6a to L6f are that review's findings. Rows L7 and L8 were found in
+release 1.5 by tracing cycle by cycle a reset that asserts late in a core
+cycle and a load with a new flow in every descriptor, and are mended in
+release 1.6. No requirement was eased. The findings are listed in the table below
 with their fixes and the test or run that covers each.
 
 .. list-table::
@@ -327,6 +330,34 @@ with their fixes and the test or run that covers each.
      - low
      - Corrected in the plan.
      - The ECO report (run record r10).
+   * - L7
+     - ``rst_io_n`` alone asserts ``xio_core_rst`` at any point of a core
+       cycle, and the export, outside that reset, took it through
+       ``beat_ready``, so its registers could take the handshake at
+       different edges and lose records uncounted. Under ``rst_reg_n`` alone
+       ``request_seen`` and ``ack_toggle`` could take the reset at different
+       edges, and ``serve`` repeated the last access, an unrequested FLUSH
+       among them.
+     - high
+     - The export's handshake and the core side of the register crossing
+       take core-clock copies of the io and reg resets, which every
+       register sees at one edge; the FIFO pointers keep the raw reset (row
+       S1). A beat handed over while the pointers reset is lost and counted
+       (Architecture, section 6).
+     - The reset reach check on the synthesized netlist, in CI and sign-off
+       (run record r12, section 2).
+   * - L8
+     - With every descriptor a new flow, each makes a COLLISION record; the
+       packer took at most one record every second cycle from one engine,
+       and the 4-entry record queue, two entries of it reserved by RMWs in
+       flight, held the engines' issue, so the dispatcher stopped reading
+       for every bank and N fell to 997 to 999.
+     - medium
+     - A place that the round robin leaves empty goes to an engine being
+       taken from, and the record queue holds 6 entries (Architecture,
+       sections 3.3, 3.5 and 3.6).
+     - The new-flow phases of the collisions and slow uniform runs (run
+       record r12, section 3).
 
 2 Open items
 ============
