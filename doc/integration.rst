@@ -12,15 +12,13 @@ M7, leaves a third of the M7 tracks to the chip, and carries its supply on M8
 and M9. It is timed in three modes (fast, slow and shift) at the SS and FF
 corners on one routed database.
 
-These notes describe release 1.5 (commit 4d0f0ea), the metal-only ECO ``syn_only`` on the
-base of release 1.4 (commit f6f9ffe, layout r09c), which adds
-``CONTROL.SYN_ONLY`` (Interface Specification, sections 5 and 10). Its ports,
-pins, outline and LEF are those of release 1.4, its timing abstracts are its
-own (``views/syn_only/``), and chain 8 holds one flop more (section 13). The
-base holds 62 clusters of spare cells and the scripted metal-only ECO stage
-that made the change (section 12). The sign-off verdicts are given in the
-README and run records full8 (the base and the ECO), full7 and r10. The views below
-are those of the base; section 13 gives what the ECO changes.
+These notes describe release 1.6 (commit 0b8189f, layout r12b), a new layout
+of the RTL with ``CONTROL.SYN_ONLY`` (Interface Specification, sections 5 and
+10) and the repairs of the reset crossings and of the throughput. Its ports,
+pins, outline and LEF are those of releases 1.4 and 1.5, and its timing
+abstracts and scan chains are new (section 13). The layout holds 62 clusters
+of spare cells for a metal-only ECO (section 12). The sign-off verdicts are
+given in the README and run records full9 and r12.
 
 2 Views
 =======
@@ -124,9 +122,10 @@ six checks pass on releases 1.3 and 1.4.
 
 A top should time ``scan_en``'s hold from the shift abstracts' arcs, which are
 the clock gates' test-enable checks counted from the block's ``scan_clk`` pin.
-On the release 1.4 views these give 223.4 ps at SS and 50.2 ps at FF (the
+On the release 1.4 views these gave 223.4 ps at SS and 50.2 ps at FF (the
 flat block 222.4 and 49.7 ps, layout r09c, run full7; release 1.3: 203.0
-and 37.9 ps);
+and 37.9 ps); release 1.6's figures were not read out of its abstracts, whose
+checks against the flat block pass within 2.5 ps;
 the top adds its own
 driver, input delay and clock arrival. The sign-off timer's figure for the flat
 block (about 400 ps at SS in release 1.2) holds the block's own tester budget,
@@ -330,8 +329,8 @@ other modes. ``clk_sel`` and the three resets are asynchronous inputs.
 
 The insertion delay of a clock is its latest rise arrival at a register or
 macro clock pin, counted from the block's pin without the chip's driver. The
-figures, measured on the hand-off layout of release 1.4 (commit ab3d33a,
-layout r09c, run full7), are given in the table below.
+figures, measured on the hand-off layout of release 1.6 (commit 0b8189f,
+layout r12b, run full9), are given in the table below.
 
 .. list-table::
    :header-rows: 1
@@ -345,49 +344,49 @@ layout r09c, run full7), are given in the table below.
    * - ``pll_a``
      - fast
      - 380 ps
-     - 376.3 ps
-     - 229.3 ps
-     - full7
+     - 367.6 ps
+     - 230.6 ps
+     - full9
    * - ``pll_b``
      - slow
      - 380 ps
-     - 375.1 ps
-     - 228.5 ps
-     - full7
+     - 366.2 ps
+     - 229.6 ps
+     - full9
    * - ``pll_a`` against ``pll_b``, sink by sink
      - fast and slow
      - 25 ps
-     - 1.2 ps
-     - 0.8 ps
-     - full7
+     - 1.4 ps
+     - 1.0 ps
+     - full9
    * - ``clk_io``
      - fast and slow
      - none
-     - 252.8 ps
+     - 254.5 ps
      - 168.2 ps
-     - full7
+     - full9
    * - ``clk_reg``
      - fast and slow
      - none
-     - 83.1 ps
-     - 48.6 ps
-     - full7
+     - 85.1 ps
+     - 50.7 ps
+     - full9
    * - ``scan_clk``, all three trees
      - shift
      - none
-     - 306.7 ps
-     - 193.6 ps
-     - full7
+     - 297.9 ps
+     - 194.8 ps
+     - full9
 
-The earliest arrivals of the same run are 345.2 ps (pll_a) and 344.0 ps
-(pll_b) at SS, so the core domain spreads over 31.1 ps at SS and 16.2 ps at FF,
-and scan_clk over the three trees over 31.1 ps at SS and 33.5 ps at FF. The
+The earliest arrivals of the same run are 344.5 ps (pll_a) and 343.1 ps
+(pll_b) at SS, so the core domain spreads over 23.1 ps at SS and 21.4 ps at FF,
+and scan_clk over the three trees over 23.1 ps at SS and 33.4 ps at FF. The
 220 spare flops are sinks of these trees like any register. The SRAM clock
-pins, behind their clock gates, lie inside the registers' window, 22.3 ps
-ahead of the mean of their engine's registers at SS on average (12.3 to
-30.6 ps, flow report). Release 1.3 had 357.8 ps (pll_a) and 356.3 ps (pll_b)
-at SS, release 1.2 365.0 and 363.6 ps, release 1.1 363.7 and 356.5 ps, and
-release 1.0 355.3 and 347.8 ps.
+pins, behind their clock gates, lie inside the registers' window, 11.8 to
+17.8 ps ahead of the mean of their engine's registers at SS (flow report).
+Releases 1.4 and 1.5 had 376.3 ps (pll_a) and 375.1 ps (pll_b) at SS, release
+1.3 357.8 and 356.3 ps, release 1.2 365.0 and 363.6 ps, release 1.1 363.7 and
+356.5 ps, and release 1.0 355.3 and 347.8 ps.
 
 The skew limit is 60 ps in each domain, and in shift mode over the sinks of all
 three trees. Because pll_a and pll_b reach the same sinks through one tree, the
@@ -746,73 +745,48 @@ bit, function unchanged) took 70 s to the GDS and SPEF on 4 threads.
 
 Under the block's own shift constraints (the tester budget, counted from the
 mean clock arrival at the registers) ``scan_en``'s worst hold at the scan
-flops' SE pins is 542.8 ps at SS and 245.9 ps at FF on release 1.4, and at
-the clock gates' test enables 516.1 ps and 236.9 ps (run record r09). These are
+flops' SE pins is 664.4 ps at SS and 295.1 ps at FF on release 1.6, and at
+the clock gates' test enables 491.6 ps and 232.3 ps (run full9; release 1.4:
+542.8, 245.9, 516.1 and 236.9 ps, run record r09). These are
 the block's figures for its own tester, whose input delay counts from the
 registers' mean clock arrival. A top times ``scan_en`` from the shift
-abstracts' arcs instead, which give 223.4 ps at SS and 50.2 ps at FF from
-the block's ``scan_clk`` pin (section 2.3).
+abstracts' arcs instead, which gave 223.4 ps at SS and 50.2 ps at FF from
+the block's ``scan_clk`` pin on release 1.4 (section 2.3).
 
-13 Release 1.5
+13 Release 1.6
 ==============
 
-Release 1.5 is the ECO ``syn_only`` on the release 1.4 base (Architecture,
-section 12). A top takes it as follows.
+Release 1.6 is a new layout (Architecture, sections 6 and 12). A top that
+took release 1.5 takes it as the table below gives.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Release 1.5
+     - Release 1.6
    * - Function
-     - ``CONTROL`` bit 2 ``SYN_ONLY``, RW, reset 0; software that writes 0 to
-       unnamed bits sees release 1.4's behaviour
+     - ``CONTROL.SYN_ONLY`` as in release 1.5. An io reset loses at most 12
+       beats on the egress side, and the export and the core side of the
+       register crossing enter the io and reg resets two or three core edges
+       after the pin falls (Interface Specification, section 12).
    * - LEF, pins, outline
-     - those of release 1.4 (``views/ftu.lef``), byte for byte
+     - those of releases 1.4 and 1.5 (``views/ftu.lef``), byte for byte
    * - Timing abstracts
-     - ``views/syn_only/ftu_MODE_CORNER.lib``, built from the ECO's layout
+     - ``views/ftu_MODE_CORNER.lib``, built from layout r12b
    * - Netlist, GDS, SPEF
-     - ``build/flow/eco/syn_only/`` (``ftu.v``, ``ftu.gds``,
-       ``spef/ftu.spef``), and the views' folder
-       ``build/eco/syn_only/views/handoff/``
+     - ``build/handoff/`` (section 2)
    * - Scan
-     - 48 chains; chain 8 holds 498 flops, one more than in release 1.4, so
-       a pattern set needs one more shift cycle for each load
+     - 48 chains; the longest holds 515 flops (release 1.5: 498), so a
+       pattern set needs 17 more shift cycles for each load
    * - Build
-     - ``make eco-signoff ECO=syn_only`` after ``make final``, or ``make
-       signoff`` for the base and the ECO
+     - ``make signoff``; no ECO is applied
 
-The abstracts differ from release 1.4's by more than 2.5 ps on two ports
-only (run record r10, section 5.1). No wire of either port path was rerouted: a
-new wire of the ECO's SYN flag leg runs beside each path's buffered net and
-adds coupling capacitance to it, which the abstracts count as load.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Port
-     - Related clock
-     - Setup constraint, SS / FF
-     - Hold constraint, SS / FF
-     - Cause
-   * - ``desc_data[560]``
-     - ``clk_io`` (``scan_clk`` in shift)
-     - +9.8 / +4.1 ps
-     - -8.1 / -3.3 ps
-     - ``eco_syn_flag0`` couples 2.81 fF onto the net after the port's input
-       buffer (9.80 to 11.66 fF)
-   * - ``scan_in[16]``
-     - ``pll_a``, ``pll_b`` and ``scan_clk``
-     - +4.6 / +2.7 ps
-     - -4.2 ps in shift at SS
-     - ``eco_syn_flag1`` couples 1.56 fF onto a buffered net of the path to
-       chain 16's first flop (12.81 to 13.86 fF)
-
-A top that was timed with release 1.4's abstracts times ``desc_data[560]``
-again with release 1.5's: its setup constraint grows by 9.8 ps at SS, so the
-top's path to that pin has 9.8 ps less, and the hold constraint falls, which
-only helps. ``scan_in[16]``'s setup constraint grows by 4.6 ps at SS in every mode,
-and the top's scan input budget is taken from release 1.5's abstracts too. Every other table moves by at most 1.2 ps at equal indices
-(``pll_a``'s minimum period 1.14 ps, its clock tree path 1.09 ps,
-``desc_data[377]`` 0.87 ps); where the two releases' tables differ more,
-their index templates differ.
+Since the layout is new, a top times the block again with these abstracts.
+Against release 1.5's, 5,061 of the 5,661 tables of the fast mode at SS
+differ by more than 2.5 ps at equal indices
+(``scripts/diagnose/abstract_diff.py``). The largest are the reset pins'
+recovery constraints against the core clocks (``rst_io_n`` against pll_a by
+359 ps, ``rst_core_n`` by 164 ps and ``rst_reg_n`` by 139 ps), since the io
+and reg resets now also reach the synchronizers of their core-clock copies,
+and the output transitions of ``reg_rdata``, ``reg_ack`` and ``exp_valid`` at
+the largest load index (up to 342 ps).
