@@ -128,6 +128,31 @@ to     = ["u_ingress.memory_slot0", "u_ingress.memory_slot1", "u_ingress.ready_r
           "u_regs.u_core_up_sync.*"]
 reason = "raw reset reaches the io and reg side registers only through the scan bypass mux of the io and reg reset synchronizers, which passes the last stage alone while scan_mode is 0"
 
+# The core-clock copies of the io and reg resets sample the crossing resets,
+# whose assertion is asynchronous; each copy is a two-flop synchronizer, so
+# its first stage may resolve late and the second gives the core logic one
+# edge (Architecture, section 6).
+[[crossing]]
+scheme = "reset"
+modes  = ["fast", "slow"]
+from   = ["rst_core_n", "rst_io_n", "rst_reg_n"]
+to     = ["u_clocking.u_xio_core_rst_late.stage1", "u_clocking.u_xreg_core_rst_late.stage1"]
+reason = "the core-clock copies of the io and reg resets are two-flop synchronizers of the crossing resets, whose assertion is asynchronous; the first stage may resolve late, and the second gives every register of the core logic that takes the copy one edge"
+
+# The core-side synchronizer of the io crossing reset ends in the same scan
+# bypass as the io and reg ones, built as one OA222 cell whose redundant
+# consensus term also takes the raw reset. With scan_mode at 0 the output
+# equals the last stage whatever the pin does, so these paths carry no
+# transition in functional mode.
+[[crossing]]
+scheme = "other"
+modes  = ["fast", "slow"]
+from   = ["rst_core_n", "rst_io_n"]
+to     = ["u_ingress.read_bin", "u_ingress.read_gray", "u_ingress.slot1_pending",
+          "u_ingress.valid_reg", "u_ingress.u_write_ptr_sync.*",
+          "u_egress.write_bin", "u_egress.write_gray", "u_egress.u_read_ptr_sync.*"]
+reason = "raw reset reaches the core side of the io crossing only through the scan bypass of the core-side io reset synchronizer, one OA222 cell whose consensus term takes the pin, which passes the last stage alone while scan_mode is 0"
+
 # FIFO pointers, toggles and levels
 
 [[crossing]]
