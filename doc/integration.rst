@@ -12,7 +12,7 @@ M7, leaves a third of the M7 tracks to the chip, and carries its supply on M8
 and M9. It is timed in three modes (fast, slow and shift) at the SS and FF
 corners on one routed database.
 
-These notes describe release 1.6 (commit 0b8189f, layout r12b), a new layout
+These notes describe release 1.6 (commit 2cec6ec, layout r12b), a new layout
 of the RTL with ``CONTROL.SYN_ONLY`` (Interface Specification, sections 5 and
 10) and the repairs of the reset crossings and of the throughput. Its ports,
 pins, outline and LEF are those of releases 1.4 and 1.5, and its timing
@@ -329,7 +329,7 @@ other modes. ``clk_sel`` and the three resets are asynchronous inputs.
 
 The insertion delay of a clock is its latest rise arrival at a register or
 macro clock pin, counted from the block's pin without the chip's driver. The
-figures, measured on the hand-off layout of release 1.6 (commit 0b8189f,
+figures, measured on the hand-off layout of release 1.6 (commit 2cec6ec,
 layout r12b, run full9), are given in the table below.
 
 .. list-table::

@@ -654,3 +654,108 @@ it.
   nothing in the design changed.
 * The README is cut to the block's current state, and the record of every
   release stands in these notes.
+
+7 Release 1.6
+=============
+
+Release 1.6 is commit 2cec6ec, a new layout (r12b, as built at 0b8189f) of
+the RTL with three
+changes: ``CONTROL.SYN_ONLY`` in the RTL and the bench, with the reference
+model's part in ``model/syn_only.patch``; core-clock copies of the io and reg
+resets for the export's handshake and the core side of the register crossing
+(Architecture, section 6; review row L7); and the packer's extra place with
+6-entry record queues (Architecture, sections 3.5 and 3.6; review row L8).
+Release 1.5's ECO files stay in ``eco/`` and ``views/syn_only/`` outside the
+build and CI, and run at commit 4d0f0ea. It is not signed off: the sign-off command gave no verdict line before the landing stopped its run, and ``make signoff`` exits non-zero on the switching simulations' leaf-pulse check (pending row ``switch-leaf-pulse``).
+
+7.1 Verdicts
+------------
+
+From one clone (run full9): ``make signoff`` on 0b8189f with ``build/`` an
+empty link, stopped in its sign-off command on a crossings failure, then on
+2cec6ec, which adds the two crossing entries, reusing the stages whose inputs
+were unchanged.
+
+* Own steps: model, synthesis, reset reach, layout (flow gate), measurement,
+  scan shift, four-state reset, hand-off views and their checks passed; the
+  switching simulations at SS and FF failed on the leaf pulse alone (359.5
+  and 361.6 ps against 370 ps; first-mux pulse 370.059 ps, switch within
+  5.92 pll_b cycles).
+* Sign-off command, second run: 24 checks passed (lock, rebuilt, design,
+  size, placement, structure, grid, bench, coverage, macros, equiv,
+  crossings, lvs, parasitics, electrical, slack, corners, rtl, power,
+  gatesim, drc, mutants, ir, routing), frozen and antenna not applicable,
+  none failed; the timing audits behind clocks, exceptions, sdc and
+  constrained had run 88 minutes and not ended when the landing stopped the
+  run. Timing from the slack check's reports: setup at SS +33.7 ps (fast),
+  +71.4 ps (slow), +228.8 ps (shift); hold at FF +8.2 ps in every mode. IR
+  drop 0.60% on VDD and 0.62% on VSS.
+* ``make ci``: "ci: 10 passed, 0 failed" in 1,616 s.
+
+7.2 Closed
+----------
+
+* A reset asserted inside a core cycle no longer reaches logic outside it:
+  the reset reach check fails on release 1.5's RTL with 17 findings, among
+  them the export's handshake registers and the configuration registers
+  behind the register crossing, and passes on release 1.6 with its allowed
+  findings (run record r12, section 2).
+* With a new flow in every descriptor N is 1,000 at 4 and 8 banks, fast and
+  slow, with and without every descriptor sampled (run record r12, section
+  3); the bench's collisions and slow uniform runs hold these loads.
+* Every workload run measures N over the window of the Interface
+  Specification, section 11 (it opened after 600 descriptors and held 8,000
+  up to release 1.5).
+* The Interface Specification gives the rules and bounds that verification
+  needs (withdrawn beats, timestamp wrap, START before READY, SCAN_INTERVAL
+  changes, read-back, the reset of a held request, the egress side's depth,
+  the record latency, the reset loss and the counter lag, the bounds after
+  reset, on a flush and on IDLE).
+
+7.3 Open
+--------
+
+* ``switch-leaf-pulse`` (``signoff/pending``): the switching bench's low phase
+  at the leaf clock pins is 359.5 ps at SS and 361.6 ps at FF against its 370 ps.
+* The start utilization of release 1.6's netlist in the outline fixed at RTL
+  freeze is 64.25% against the 63% the outline was sized for: the repairs
+  add 584.9 um2 of cells (4.4%), and the outline stays fixed.
+
+7.4 Weaknesses
+--------------
+
+* Margins: rise-to-fall sum 0.01 ps and first-mux pulse 0.059 ps to spare;
+  insertion 12.4 ps under its bound (the tree builder gave 361.1 to 376.3 ps
+  on near-equal layouts); SRAM clock lead 11.8 to 17.8 ps against 30 ps
+  planned; scan enable tree slew 231.6 ps against 320 ps.
+* The start utilization is 64.25% in the outline fixed at RTL freeze, 1.25
+  points over the 63% it was sized for (section 7.3).
+* The reset copies: the mutant that drops ``serve``'s mask by the register
+  reset's copy survives the sign-off mutants check, since the case it guards
+  (the copy taking the reset an edge after the request path) needs delays
+  that the zero-delay bench does not have; the reset reach check is
+  structural and times nothing, counts two bits of one register as two
+  registers, and rests on allowed findings with written reasons, one of
+  them every finding under ``rst_core_n``. Each register access takes one
+  core cycle more, and an io reset may lose up to 3 beats more on the egress
+  side (12 in all).
+* Throughput: the worst new-flow window over 100 seeds ended 5 edges inside
+  the rounding edge of 1,000 (24,007 of 24,012 at 24,000 descriptors). Before
+  the repair only the collisions run's sampled phase failed on the bench
+  (998); the slow new-flow phases rounded to 1,000 at their seeds (999 at
+  another). The new-flow phases follow the earlier phases of their run
+  without a reset. The packer's extra place puts an engine's record valid
+  through the export's choice back to its pop in one cycle.
+* Release 1.5's bench weaknesses stand: a write's window in traffic is
+  bounded loosely and a write changes one field; ``SAMPLE_DROP`` after a
+  dropping window is held to a range; a register reset meets a CONTROL write
+  at three points a clk_reg cycle; the change-point check was not seen to
+  fire for ``SAMPLE_EN`` and ``SHIFT``; the bench waits for the end of a reset
+  by time.
+* The ECO stage's path for a resized spare has run on no change, and a spare
+  flop is scanned only if its change list stitches it in; release 1.5's ECO
+  mutants run only at commit 4d0f0ea.
+* Weak region naming in clock strips; the aging scan's write-back of every
+  bucket (about 1.0 mW); three shift-mode crossing entries that rest on
+  written reasons; 18 gcell edges one track over adjusted capacity; two
+  mutants killed only by the engine test; no metastability model.

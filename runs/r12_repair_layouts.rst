@@ -108,7 +108,7 @@ bench 19 of 19 on 0b8189f).
 =========
 
 r12a is the RTL of 03aa9e2 (``SYN_ONLY`` and the reset copies), r12b that of
-0b8189f (release 1.6). Setup is at SS and hold at FF, from the flow gate; the
+0b8189f (the RTL and layout of release 1.6). Setup is at SS and hold at FF, from the flow gate; the
 rest comes from ``make measure``. The results are listed below.
 
 .. list-table::

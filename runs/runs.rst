@@ -335,7 +335,7 @@ edges above the derated capacity (the router had free tracks on each).
      - router 0
      - 85,277 cells synthesized, 69.5% utilization
    * - r12b
-     - 0b8189f (release 1.6)
+     - 0b8189f (the RTL and layout of release 1.6)
      - detailed route (and the throughput repair)
      - +35.3
      - 0
@@ -343,6 +343,16 @@ edges above the derated capacity (the router had free tracks on each).
      - 18
      - router 0
      - 89,969 cells synthesized, 70.6% utilization
+   * - full9
+     - 2cec6ec (release 1.6)
+     - make signoff twice in one clone (0b8189f, then 2cec6ec with the
+       crossing entries)
+     - +33.7
+     - 0
+     - +8.2
+     - r12b's
+     - router 0
+     - power check passed, figure not read; stopped in the timing audits; DEF md5 of r12b
 
 2 Records
 =========
@@ -399,10 +409,13 @@ edges above the derated capacity (the router had free tracks on each).
 * full8_signoff.rst: ``make signoff`` (base, then ECO) and the ECO
   configuration's release run of release 1.5 from a clean checkout.
 
+* full9_signoff.rst: ``make signoff`` of release 1.6, first on 0b8189f
+  (stopped on the crossings check), then on 2cec6ec, and ``make ci``.
 * r12_repair_layouts.rst: the reset reach check before and after the reset
   copies, the throughput before and after the packer's extra place and the
   6-entry record queues, and the layouts of the repaired RTL (r12a, r12b),
   with the outline kept for the grown netlist.
 
-runs/signoff.csv holds the main figures of full8, the base's (``ftu``) and
-the ECO's (``ftu_eco``), written by the sign-off command with ``--record``.
+runs/signoff.csv holds the main figures of full9's second run, written by
+the sign-off command with ``--record``, and those of the ECO configuration
+from full8 (release 1.5).
