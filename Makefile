@@ -14,13 +14,14 @@ BUILD   := build
 
 # A stage is redone when the content of its inputs changes, not their dates.
 # Each stamp holds a digest of the listed files and is rewritten only when
-# that digest changes, so its time moves only with content.
+# that digest changes, so its time moves only with content. Two makes that
+# run side by side (the landing checks do) may renew one stamp at once: each
+# writes its own temporary file and renames it, so neither loses the other's.
 
 $(BUILD)/stamps/%.sha: FORCE
-	@mkdir -p $(@D)
-	@cat $(sort $(STAMP_$*)) | sha256sum > $@.new
-	@cmp -s $@.new $@ || mv $@.new $@
-	@rm -f $@.new
+	@mkdir -p $(@D); new=$@.$$$$.new; \
+	 cat $(sort $(STAMP_$*)) | sha256sum > $$new; \
+	 if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
 
 FORCE:
 .PHONY: FORCE
@@ -54,6 +55,7 @@ CI_LOG         := $(BUILD)/ci
 ci:
 	@mkdir -p $(CI_LOG)
 	@rm -f $(CI_LOG)/*.status
+	-@$(MAKE) --no-print-directory model
 	-@$(MAKE) --no-print-directory -j4 ci-function ci-implementation ci-runs
 	@passed=$$(grep -l '^0$$' $(CI_LOG)/*.status | wc -l); \
 	 failed=$$(grep -L '^0$$' $(CI_LOG)/*.status | wc -l); \
