@@ -666,31 +666,38 @@ resets for the export's handshake and the core side of the register crossing
 (Architecture, section 6; review row L7); and the packer's extra place with
 6-entry record queues (Architecture, sections 3.5 and 3.6; review row L8).
 Release 1.5's ECO files stay in ``eco/`` and ``views/syn_only/`` outside the
-build and CI, and run at commit 4d0f0ea. It is not signed off: the sign-off command gave no verdict line before the landing stopped its run, and ``make signoff`` exits non-zero on the switching simulations' leaf-pulse check (pending row ``switch-leaf-pulse``).
+build and CI, and run at commit 4d0f0ea. It is not signed off, since
+``make signoff`` exits non-zero on the switching simulations' leaf-pulse
+check (pending row ``switch-leaf-pulse``); the sign-off command gives
+SIGNOFF PASS.
 
 7.1 Verdicts
 ------------
 
-From one clone (run full9): ``make signoff`` on 0b8189f with ``build/`` an
-empty link, stopped in its sign-off command on a crossings failure, then on
-2cec6ec, which adds the two crossing entries, reusing the stages whose inputs
-were unchanged.
+Run full10, from a fresh clone of e19aa7c with ``build/`` empty; e19aa7c
+differs from 2cec6ec in documents and in how the build writes its content
+stamps and the patched model, and its routed DEF is byte for byte that of
+2cec6ec (md5 f6f5c8c0...).
 
-* Own steps: model, synthesis, reset reach, layout (flow gate), measurement,
-  scan shift, four-state reset, hand-off views and their checks passed; the
-  switching simulations at SS and FF failed on the leaf pulse alone (359.5
-  and 361.6 ps against 370 ps; first-mux pulse 370.059 ps, switch within
-  5.92 pll_b cycles).
-* Sign-off command, second run: 24 checks passed (lock, rebuilt, design,
-  size, placement, structure, grid, bench, coverage, macros, equiv,
-  crossings, lvs, parasitics, electrical, slack, corners, rtl, power,
-  gatesim, drc, mutants, ir, routing), frozen and antenna not applicable,
-  none failed; the timing audits behind clocks, exceptions, sdc and
-  constrained had run 88 minutes and not ended when the landing stopped the
-  run. Timing from the slack check's reports: setup at SS +33.7 ps (fast),
-  +71.4 ps (slow), +228.8 ps (shift); hold at FF +8.2 ps in every mode. IR
-  drop 0.60% on VDD and 0.62% on VSS.
-* ``make ci``: "ci: 10 passed, 0 failed" in 1,616 s.
+* ``make signoff SIGNOFF_FLAGS=--record THREADS=8``, 161 minutes. Sign-off
+  command: "SIGNOFF PASS ftu: 29 passed; not applicable: frozen, antenna,
+  levels, faults, record" in 6,301 s. Own steps: model, synthesis, reset
+  reach, layout (flow gate), measurement, scan shift, four-state reset,
+  hand-off views and their checks passed; the switching simulations at SS
+  and FF failed on the leaf pulse alone (359.5 and 361.6 ps against 370 ps;
+  first-mux pulse 370.059 ps, switch within 5.92 pll_b cycles). Setup at SS
+  +33.7 ps (fast), +71.4 ps (slow), +228.8 ps (shift); hold at FF +8.2 ps in
+  every mode; power on the workload 114.0 mW; IR drop 0.62% at most; 89,953
+  synthesized cells; mutants 27 of 30 over all and 20 of 20 of control.
+* ``signoff run signoff/ftu.toml --release``: "SIGNOFF PASS ftu: 30 passed; not applicable: frozen, antenna, levels, faults"
+  (record: 22 of 22 items passed against runs/signoff.csv; 5,844 s).
+* ``make ci``: "ci: 10 passed, 0 failed" in 2,043 s, beside make signoff's
+  flow.
+
+Run full9 had run ``make signoff`` on 0b8189f, where the crossings check
+failed on 72 unlisted crossings a functional mode, and on 2cec6ec, which
+lists them, until the landing stopped it in the timing audits with 24
+checks passed and none failed.
 
 7.2 Closed
 ----------

@@ -353,6 +353,16 @@ edges above the derated capacity (the router had free tracks on each).
      - r12b's
      - router 0
      - power check passed, figure not read; stopped in the timing audits; DEF md5 of r12b
+   * - full10
+     - e19aa7c (release 1.6 with the race-free stamps)
+     - make ci, make signoff and release run from fresh clones (sign-off
+       command: SIGNOFF PASS ftu, 29 passed)
+     - +33.7
+     - 0
+     - +8.2
+     - r12b's
+     - router 0, deck 0
+     - 17,219 um2 cells, 56,461 um2 die; 114.0 mW; DEF md5 of r12b
 
 2 Records
 =========
@@ -416,6 +426,9 @@ edges above the derated capacity (the router had free tracks on each).
   6-entry record queues, and the layouts of the repaired RTL (r12a, r12b),
   with the outline kept for the grown netlist.
 
-runs/signoff.csv holds the main figures of full9's second run, written by
-the sign-off command with ``--record``, and those of the ECO configuration
-from full8 (release 1.5).
+* full10_signoff.rst: ``make ci``, ``make signoff`` and the release run of
+  release 1.6 from fresh clones of e19aa7c.
+
+runs/signoff.csv holds the main figures of full10, written by the sign-off
+command with ``--record``, and those of the ECO configuration from full8
+(release 1.5).
